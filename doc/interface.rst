@@ -1,0 +1,467 @@
+Galium-ACQ interface
+====================
+
+Galium-ACQ is seen from outside through a sample input, a measurement record
+input, an AXI4-Stream replay output, a handoff record output, four status
+bits and a register ring. This document gives everything that can be observed
+at those ports and in the registers, so that the block can be verified from
+it. The arithmetic that produces the handoff record is given in the
+specification (Signal path and Predictor sections).
+
+Ports
+-----
+
+Every input is registered in the first flip-flop stage after its pin, and
+every output is driven straight from a flip-flop. The block has 307 signal
+pins in both revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 137 MHz
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - register ring clock, 25 MHz, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     -
+     - core reset, low active
+   * - ``ring_rst_n``
+     - in
+     - 1
+     -
+     - ring reset, low active
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - 1 in scan test, static
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - scan chain inputs (chains 0 to 6 in ``core_clk``, chain 7 in ``ring_clk``)
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - scan chain outputs
+   * - ``sample_i``, ``sample_q``
+     - in
+     - 8 each
+     - ``core_clk``
+     - raw complex sample, two's complement
+   * - ``sample_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - a sample is present; there is no back-pressure
+   * - ``meas_data``
+     - in
+     - 96
+     - ``core_clk``
+     - measurement record
+   * - ``meas_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - record handshake
+   * - ``meas_ready``
+     - out
+     - 1
+     - ``core_clk``
+     - record handshake
+   * - ``replay_tdata``
+     - out
+     - 16
+     - ``core_clk``
+     - replayed raw sample, I in bits 15:8, Q in bits 7:0
+   * - ``replay_tvalid``, ``replay_tlast``
+     - out
+     - 1 each
+     - ``core_clk``
+     - AXI4-Stream
+   * - ``replay_tready``
+     - in
+     - 1
+     - ``core_clk``
+     - AXI4-Stream
+   * - ``handoff_data``
+     - out
+     - 128
+     - ``core_clk``
+     - handoff record
+   * - ``handoff_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - one-cycle pulse per handoff
+   * - ``status``
+     - out
+     - 4
+     - ``core_clk``
+     - engine state
+   * - ``ring_in_data``, ``ring_in_valid``
+     - in
+     - 8, 1
+     - ``ring_clk``
+     - register ring input
+   * - ``ring_out_data``, ``ring_out_valid``
+     - out
+     - 8, 1
+     - ``ring_clk``
+     - register ring output
+
+Samples
+-------
+
+A sample is taken at every rising edge of ``core_clk`` at which
+``sample_valid`` is high. Samples are numbered by a 24-bit sample index that
+starts at 0 with the first sample taken after the core reset ends and wraps
+at 2\ :sup:`24`. All scheduling inside the engine is by sample index, never by
+cycle count. Where this document says that sample *n* has reached point *P*,
+it means that (*n* - *P*) mod 2\ :sup:`24` is below 2\ :sup:`23`.
+
+Measurement record
+------------------
+
+The demodulator sends one record per frame. A record is transferred at a
+rising edge of ``core_clk`` at which both ``meas_valid`` and ``meas_ready`` are
+high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 95:64
+     - ``timing``
+     - header start time of the frame as a sample index, 24 integer and 8 fraction bits
+   * - 63:32
+     - ``freq``
+     - carrier frequency in turns per sample, signed, lsb 2\ :sup:`-32`
+   * - 31:8
+     - ``phase``
+     - carrier phase at the header start sample in turns, lsb 2\ :sup:`-24`
+   * - 7:1
+     -
+     - ignored
+   * - 0
+     - ``locked``
+     - the demodulator is locked on this frame
+
+``meas_ready`` is low during a core reset and in the first two cycles after
+it ends. In the tracking state it is low while the predictor is busy with the
+previous record. In every other state it is high, and records are accepted
+and dropped, apart from the first locked record in the idle state, which
+starts tracking.
+
+The engine keeps no timestamp of a record's arrival. The state machine
+reacts to where the record falls in the sample stream only at the coast
+entry, and a record should therefore reach the block at least 64 samples away
+from the points named in the specification's Coast entry section.
+
+Handoff record
+--------------
+
+``handoff_valid`` is high for one cycle when the engine has reacquired the
+signal. ``handoff_data`` changes only in that cycle and holds its value until
+the next handoff. A core reset clears it to zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 127:96
+     - ``seed_phase``
+     - NCO phase loaded at ``seed_sample``, lsb 2\ :sup:`-32` turn
+   * - 95:64
+     - ``seed_freq``
+     - NCO frequency loaded at ``seed_sample``, lsb 2\ :sup:`-32` turn per sample
+   * - 63:40
+     - ``seed_sample``
+     - sample index at which the seed applies
+   * - 39:32
+     - ``peak_offset``
+     - offset of the detected peak in the window, 0 to 255
+   * - 31:28
+     - ``peak_bin``
+     - signed DFT bin of the peak, -4 to +4 (two's complement, +4 is 4'b0100)
+   * - 27:16
+     - ``freq_fraction``
+     - fractional frequency correction, signed, zero in the base revision
+   * - 15:4
+     - ``timing_fraction``
+     - fractional timing correction, signed, zero in the base revision
+   * - 3:2
+     - ``headers``
+     - number of headers summed in the detecting search, minus one
+   * - 1:0
+     -
+     - zero
+
+The detected header starts at sample index ``seed_sample`` - 64 - 382 +
+``peak_offset``. The handoff latency is counted from the cycle in which the
+last sample of the detecting window is presented at the pins to the cycle in
+which ``handoff_valid`` is high. It is at most 112 cycles when samples arrive
+in every cycle. The replay starts in the cycle after ``handoff_valid``.
+
+Status
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - High when
+   * - 0
+     - ``track``
+     - the engine tracks, including the interval between a handoff and the first locked record
+   * - 1
+     - ``coast``
+     - the engine coasts, restores a snapshot or searches, up to the handoff
+   * - 2
+     - ``window``
+     - a search window is open, from its arm sample until its energies are written
+   * - 3
+     - ``lost``
+     - the last coast ended after the search limit without detection; cleared when a locked record starts tracking
+
+All four bits are low during a core reset and in the idle state after reset.
+
+Replay stream
+-------------
+
+After a handoff the block sends the raw samples it captured, oldest first,
+one sample per beat, ending with the last sample of the detecting window,
+which carries ``replay_tlast``. The packet holds the samples taken since
+capture last restarted, at most 2,048. Capture restarts at the coast entry,
+after a search without detection, and after the last beat of a replay has
+been accepted. The usual AXI4-Stream rules hold: ``replay_tdata`` and
+``replay_tlast`` stay stable while ``replay_tvalid`` is high and
+``replay_tready`` is low.
+
+A coast entry during a replay truncates it. The beat that is presented
+completes, and the beat after it carries ``replay_tlast`` and the next sample
+of the packet. If the presented beat was already the last one, the packet
+ends with it. The demodulator must drain a truncated replay through
+``replay_tlast`` before the next handoff, because capture for the next search
+starts only after that beat. A core reset ends a replay at once, without
+``replay_tlast``.
+
+Register ring
+-------------
+
+The ring carries frames of bytes in ``ring_clk``. A frame is a run of
+consecutive cycles with ``ring_in_valid`` high, and frames are separated by at
+least one cycle with ``ring_in_valid`` low. Byte 0 is the address of the node.
+The block's node address is 0x41.
+
+A frame whose byte 0 is not 0x41 is forwarded unchanged to ``ring_out`` with
+a latency of one ``ring_clk`` cycle. A frame addressed to the block is a
+request and is replaced by a response frame of eight bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Request
+     - Response
+   * - 0
+     - 0x41
+     - 0x00 (the ring controller)
+   * - 1
+     - command: 0x01 read, 0x02 write
+     - status
+   * - 2
+     - address bits 15:8
+     - address bits 15:8
+   * - 3
+     - address bits 7:0
+     - address bits 7:0
+   * - 4 to 7
+     - write data, bits 31:24 first (writes only)
+     - read data, bits 31:24 first (zero for writes)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status
+     - Meaning
+   * - 0x00
+     - done
+   * - 0x01
+     - failed: the core is in reset, or an energy word was read while a search window was open
+   * - 0x02
+     - refused: unknown command, wrong frame length, unmapped address, or a write to a read-only register
+
+The node serves one request at a time. The controller must wait for the
+response before it sends the next request to any node. A frame that starts
+while the block has a response pending or in transmission is dropped.
+
+After ``ring_rst_n`` rises, the node takes input from the third rising edge of
+``ring_clk`` on. It then ignores its input until it has seen
+``ring_in_valid`` low, so that a frame that was already under way at the
+release is dropped whole and never misread.
+
+Registers
+---------
+
+Registers are 32 bits wide and sit in the core clock domain. Settings are
+read by the engine at defined points: the header count, threshold and window
+shift when a search starts, and the search limit and look-back at the coast
+entry. A write during a search therefore applies to the next one. Writes are
+idempotent and no register clears on read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x6A1C0100
+     -
+   * - 0x0001
+     - ``FRAME_LEN``
+     - RW
+     - 4000
+     - 11:0 frame length *L* in samples; values below 2048 read back as written and act as 2048
+   * - 0x0002
+     - ``SEARCH``
+     - RW
+     - 0x00030410
+     - 1:0 headers per search minus one, 7:4 search limit (0 acts as 1), 13:8 look-back in frames, 19:16 missing-record timeout in frames (0 acts as 1), 23:20 rate shift
+   * - 0x0003
+     - ``THRESHOLD``
+     - RW
+     - 0x00100000
+     - detection threshold on the summed energy
+   * - 0x0004
+     - ``WINDOW_SHIFT``
+     - RW
+     - 0
+     - 15:0 signed offset of the window centre from the predicted header start, in samples
+   * - 0x0005
+     - ``P_INIT``
+     - RW
+     - 0x100000
+     - 23:0 initial variance of every state
+   * - 0x0006 to 0x0009
+     - ``Q_P``, ``Q_F``, ``Q_R``, ``Q_T``
+     - RW
+     - 0x001000
+     - 23:0 process noise of phase, frequency, rate and timing
+   * - 0x000A to 0x000D
+     - ``R_P``, ``R_F``, ``R_R``, ``R_T``
+     - RW
+     - 0x100000
+     - 23:0 measurement noise of phase, frequency, rate and timing
+   * - 0x0010
+     - ``STATUS``
+     - RO
+     -
+     - 1:0 state (0 idle, 1 track, 2 coast), 2 window open, 3 lost, 15:8 searches in the current coast
+   * - 0x0011
+     - ``PEAK``
+     - RO
+     -
+     - of the last completed search: 7:0 offset, 11:8 signed bin, 16 detected
+   * - 0x0012
+     - ``PEAK_ENERGY``
+     - RO
+     -
+     - summed energy of that peak
+   * - 0x0013 to 0x0016
+     - ``X_P``, ``X_F``, ``X_R``, ``X_T``
+     - RO
+     -
+     - predictor state: phase, frequency, rate, timing
+   * - 0x1000 to 0x17FF
+     - ``ENERGY``
+     - RO
+     -
+     - summed energy of bin = address bits 10:8 at offset = address bits 7:0, as left by the last search
+
+Shared resources
+----------------
+
+Where two requests can meet on one resource, the outcome is fixed as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - read port of an energy memory
+     - lane prefetch during a window, neighbour reads of the final revision after it, ring read
+     - served in that order; a ring read while a window is open fails at once, and a ring read during the neighbour reads waits for them
+   * - energy memory word
+     - lane read and lane write within a window
+     - never meet, because offsets advance by one per scored sample and the read is one offset ahead
+   * - capture memory bank
+     - capture write and replay read
+     - never meet, because capture is stopped from the freeze until the replay's last beat, and a truncated replay needs no further read
+   * - predictor
+     - a record in tracking and a coast entry by timeout in the same cycle
+     - the record is taken first and the timeout count restarts with it
+   * - register
+     - a ring write and the engine's latching at a search start in the same cycle
+     - the search latches the old value; the write applies from the next search
+   * - measurement input
+     - records outside tracking
+     - accepted and dropped, so a loss-of-lock record held back during a coast cannot start a second coast
+
+Resets
+------
+
+Each reset clears only its own clock domain. Both are asserted
+asynchronously and released through a two-stage synchronizer. Each must be
+held low for at least four ``ring_clk`` cycles (160 ns), which lets the other
+domain's synchronizer see the core-in-reset flag and lets a pending
+handshake fall in both domains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Effect
+   * - core reset
+     - engine to idle, predictor state, snapshot count and settings to their reset values, status low, ``meas_ready``, ``replay_tvalid`` and ``handoff_valid`` low, samples ignored; a replay ends without ``replay_tlast``; a ring access in flight or arriving answers failed
+   * - ring reset
+     - ring node to its reset state, ``ring_out_valid`` low, frames ignored; a core access pending for the ring is dropped when the core sees the request fall, with no second effect
+   * - end of core reset
+     - ``meas_ready`` can be high from the third rising edge of ``core_clk`` after ``core_rst_n`` rises; the first sample taken after the release has index 0
+   * - end of ring reset
+     - the ring node takes bytes from the third rising edge of ``ring_clk``, after seeing ``ring_in_valid`` low
+
+The read data and status registers of the crossing have no reset. A read
+that was answered when the core reset arrived therefore still returns its
+data to the ring, and a write is never repeated with a second effect.

@@ -1,0 +1,474 @@
+Galium-ACQ specification
+========================
+
+Galium-ACQ keeps the carrier and frame timing of a Ka-band terminal modem
+predicted while the signal is blocked, and finds the signal again on the
+first frame header after the blockage. While the demodulator is locked, a
+fixed-point Kalman predictor of phase, frequency, Doppler rate and frame
+timing takes one measurement record per frame. When the records report loss
+of lock, the predictor goes back to a snapshot taken before the fade and
+coasts. At each predicted header a narrow search of 256 timing offsets and
+eight frequency bins looks for the known 64-symbol header. A detection above
+the threshold corrects the prediction, reseeds the derotator and sends a
+handoff record, after which the demodulator replays the captured samples and
+locks again.
+
+The block is one flat design, ``galium_acq``, in IHP SG13G2. Its core clock
+runs at 137 MHz (7.30 ns) at the slow corner (1.08 V, 125 C) and its register
+ring at 25 MHz. The ports, records, registers and reset behaviour are given
+in the interface document. This document gives the operation, the arithmetic,
+the units, the memories, the clocking and the floorplan.
+
+Operation
+---------
+
+The engine has three states: idle, track and coast. Searches and the handoff
+take place inside coast.
+
+Idle
+   The state after a core reset and after a lost search. Records are
+   accepted, and unlocked ones are dropped. The first locked record
+   initializes the predictor from its measurement and starts tracking. There
+   is no timeout in idle, so the engine waits for the demodulator's own first
+   lock.
+
+Track
+   Every locked record runs one Kalman update and one prediction, and the
+   updated state is written as a snapshot. An unlocked record, or no record
+   for the configured number of frames, starts a coast.
+
+Coast
+   The predictor restores the snapshot taken the configured number of frames
+   before the fade, predicts forward to the next header that it can still
+   reach, and searches. Each search sums the energies of one to four
+   consecutive headers. After its last header the best bin and offset are
+   compared with the threshold. Above it the engine hands off, and below it
+   the next search starts at the next header. After the configured number of
+   searches without a detection the engine sets the lost status bit and
+   returns to idle.
+
+Handoff
+   The detected peak is a measurement of frequency and timing. The predictor
+   corrects its state with gains that it computed during the coast,
+   extrapolates phase and frequency to a fixed sample 64 samples after the
+   window's last sample, and hands that seed to the NCO. When the first sample
+   derotated from the seed leaves the derotator, ``handoff_valid`` is raised,
+   the replay starts and the engine tracks again.
+
+After a handoff the engine tracks, but it ignores unlocked records until the
+first locked record arrives, because a record that the demodulator sent
+before it saw the handoff would otherwise start a second coast. The
+missing-record timeout keeps counting from the handoff, so a demodulator that
+fails to lock still starts a coast. That coast restores the same pre-fade
+snapshot as the previous one, since a false detection must not become the
+starting point.
+
+Records that arrive outside track are accepted and dropped. The header count,
+threshold and window shift are latched when a search starts, and the search
+limit and look-back when a coast starts.
+
+Frames and scheduling
+~~~~~~~~~~~~~~~~~~~~~
+
+Everything is scheduled by the 24-bit sample index of the interface document.
+The predictor state always describes one frame *F*, the frame whose header
+starts at the timing state *x*\ :sub:`t` (24 integer and 8 fraction bits). The
+integer header start is
+
+   *T* = (*x*\ :sub:`t` + 128) >> 8, modulo 2\ :sup:`24`
+
+and the window centre is *c* = *T* + ``WINDOW_SHIFT``. The seed point of the
+frame is *c* - 256. Whenever the predictor reaches a new frame it
+extrapolates its phase and frequency to the seed point and hands that seed to
+the NCO, which loads it when that sample arrives. In coast the frame's window
+is armed at the same point: the clock gate of the delay line opens, so that
+the line holds 128 samples derotated from the new seed when the first offset
+is scored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Sample index
+   * - seed and arm
+     - *c* - 256
+   * - first hypothesis, offset 0
+     - header start *c* - 128, scored when sample *c* - 1 has entered
+   * - last hypothesis, offset 255
+     - header start *c* + 127, scored when sample *c* + 254 has entered
+   * - handoff seed
+     - *c* + 254 + 64
+
+Coast entry
+~~~~~~~~~~~
+
+At the coast entry the predictor restores its snapshot and then predicts
+frame by frame until the seed point of the frame lies at least 1,024 samples
+after the sample count at the entry. That frame gets the first window. The
+margin covers the longest restore (63 predictions) with room to spare. The
+frame length is at least 2,048 samples, so every later frame's seed point is
+ahead of the predictor.
+
+Snapshots
+~~~~~~~~~
+
+The snapshot memory holds 64 slots. Each slot holds the state, the four
+variances and the frame number of one frame after its update. The predictor
+counts the snapshots written since tracking last started from a locked
+record, saturating at 63. At a coast entry from tracking it restores the slot
+written *k* = min(look-back, count) frames ago, or keeps its current state
+when *k* is zero, so it never reads a slot that was not written. A coast
+entry from the interval after a handoff restores the same point as the coast
+before it.
+
+Signal path
+-----------
+
+Input and NCO
+~~~~~~~~~~~~~
+
+The NCO is second order. Its phase accumulator has 32 bits (lsb
+2\ :sup:`-32` turn), its frequency accumulator 48 bits (lsb 2\ :sup:`-48` turn
+per sample) and its rate register 32 bits (lsb 2\ :sup:`-48` turn per sample
+squared). For each sample, in order:
+
+#. A pending seed whose sample has been reached is loaded: phase, frequency
+   (in the upper 32 bits of the accumulator) and rate.
+#. The table index is the top eight phase bits, *k*. The table holds
+   cos\ :sub:`k` = round(127 cos(2\ |pi|\ *k*/256)) and
+   sin\ :sub:`k` = round(127 sin(2\ |pi|\ *k*/256)).
+#. The sample *x* is derotated by e\ :sup:`-j theta`:
+
+   *y*\ :sub:`i` = clamp((*x*\ :sub:`i` cos + *x*\ :sub:`q` sin + 64) >>> 7, -127, 127)
+
+   *y*\ :sub:`q` = clamp((*x*\ :sub:`q` cos - *x*\ :sub:`i` sin + 64) >>> 7, -127, 127)
+#. The phase accumulator adds the upper 32 bits of the frequency
+   accumulator, and the frequency accumulator adds the sign-extended rate.
+
+Here >>> is an arithmetic shift, which rounds towards minus infinity, and
+every product is exact before it is shifted. The same holds everywhere in
+this document.
+
+Correlator
+~~~~~~~~~~
+
+The header has 64 symbols from the set {1, j, -1, -j}, sent at two samples
+per symbol. Symbol *m* is bits 2\ *m*\ +1:2\ *m* of
+0x3d9c2ee15afbd02461e44c4313c12036, with the codes 0, 1, 2 and 3 in that
+order. For a header that starts at sample *s*, tap *m* takes the derotated
+sample *y*\ :sub:`s+2m` and multiplies it by the conjugate of its symbol,
+which is a change of sign and a swap of I and Q. The eight segment sums
+
+   *S*\ :sub:`k` = sum of taps 8\ *k* to 8\ *k*\ +7, for *k* = 0 to 7
+
+have 11-bit signed components. The delay line holds 128 derotated samples in
+flip-flops, and the segment sums of one hypothesis are complete one cycle
+after each new sample.
+
+DFT
+~~~
+
+An 8-point DFT across the segment sums turns a residual carrier frequency
+into one of eight bins. It is computed from two 4-point DFTs, *E* of the even
+and *O* of the odd segment sums, whose coefficients are only plus or minus
+one and j. The odd twiddles use the constant 181/256 for 1/sqrt(2):
+
+   *u*\ :sub:`q` = ((*O*\ :sub:`q,re` + *O*\ :sub:`q,im`) 181) >>> 8,
+   *v*\ :sub:`q` = ((*O*\ :sub:`q,im` - *O*\ :sub:`q,re`) 181) >>> 8
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bin
+     - Value
+     - Bin
+     - Value
+   * - 0
+     - *E*\ :sub:`0` + *O*\ :sub:`0`
+     - 4
+     - *E*\ :sub:`0` - *O*\ :sub:`0`
+   * - 1
+     - *E*\ :sub:`1` + (*u*\ :sub:`1`, *v*\ :sub:`1`)
+     - 5
+     - *E*\ :sub:`1` - (*u*\ :sub:`1`, *v*\ :sub:`1`)
+   * - 2
+     - *E*\ :sub:`2` + (*O*\ :sub:`2,im`, -*O*\ :sub:`2,re`)
+     - 6
+     - *E*\ :sub:`2` - (*O*\ :sub:`2,im`, -*O*\ :sub:`2,re`)
+   * - 3
+     - *E*\ :sub:`3` + (*v*\ :sub:`3`, -*u*\ :sub:`3`)
+     - 7
+     - *E*\ :sub:`3` - (*v*\ :sub:`3`, -*u*\ :sub:`3`)
+
+with *E*\ :sub:`0` = *S*\ :sub:`0` + *S*\ :sub:`2` + *S*\ :sub:`4` + *S*\ :sub:`6`,
+*E*\ :sub:`2` = *S*\ :sub:`0` - *S*\ :sub:`2` + *S*\ :sub:`4` - *S*\ :sub:`6`,
+*E*\ :sub:`1` = (*S*\ :sub:`0` - *S*\ :sub:`4`) - j(*S*\ :sub:`2` - *S*\ :sub:`6`),
+*E*\ :sub:`3` = (*S*\ :sub:`0` - *S*\ :sub:`4`) + j(*S*\ :sub:`2` - *S*\ :sub:`6`),
+and *O* likewise from the odd sums. Bin values have 15-bit signed
+components. Bin *b* stands for a residual frequency of *b*/128 turn per
+sample, so bins 5 to 7 are the negative frequencies -3 to -1.
+
+Bin 4 stands for both +4 and -4. The peak logic decides it from the bins
+beside it: +4 when the largest energy of bin 3 in the window is larger than
+that of bin 5, and -4 otherwise.
+
+Energy lanes and peak
+~~~~~~~~~~~~~~~~~~~~~
+
+Each bin has its own lane beside its energy memory. The lane squares the bin
+value (28-bit energy), adds the sum of the earlier headers at the same
+offset, read one offset ahead from port B of the memory, and writes the new
+sum through port A. The first header of a search writes without reading. Four
+headers sum to at most 30 bits, so the 32-bit words never overflow. At the
+last header the lane keeps the largest sum and its offset, and the lowest
+offset wins a tie. The peak logic then takes the largest of the eight lane
+maxima, with the lowest bin winning a tie, and compares it with
+``THRESHOLD``. A detection needs a sum strictly above the threshold.
+
+Word widths
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Reason
+   * - raw and derotated sample
+     - 2 x 8 bits
+     - derotated values are clamped to plus or minus 127
+   * - segment sum
+     - 2 x 11 bits
+     - eight terms of at most 127
+   * - 4-point DFT
+     - 2 x 13 bits
+     - four segment sums
+   * - bin value
+     - 2 x 15 bits
+     - at most 4,064 + 5,747 per component
+   * - energy
+     - 28 bits
+     - 2 x 9,811\ :sup:`2` is below 2\ :sup:`28`
+   * - summed energy
+     - 32 bits
+     - four headers need 30 bits
+
+Predictor
+---------
+
+State and noise
+~~~~~~~~~~~~~~~
+
+The predictor keeps phase *x*\ :sub:`p` (lsb 2\ :sup:`-32` turn), frequency
+*x*\ :sub:`f` (lsb 2\ :sup:`-32` turn per sample), Doppler rate *x*\ :sub:`r`
+(lsb 2\ :sup:`-48` turn per sample squared) and timing *x*\ :sub:`t` (24.8
+samples), each in 32 bits, and one 24-bit variance per state. The covariance
+is kept diagonal: the four states are filtered as independent channels, and
+the rate channel takes its innovation from the frequency measurement. The
+cross terms are dropped because they would need a matrix inverse in every
+update, and the demodulator's measurements are nearly independent in
+practice. Every variance grows by its process noise *Q* at each prediction
+and saturates at 2\ :sup:`24` - 1.
+
+Arithmetic
+~~~~~~~~~~
+
+The extrapolation of the carrier by *D* samples (signed) is
+
+   *D*\ :sub:`2` = (*D*\ (*D* - 1)) >>> 1
+
+   *p'* = *x*\ :sub:`p` + *x*\ :sub:`f` *D* + ((*x*\ :sub:`r` *D*\ :sub:`2`) >>> 16)
+
+   *f'* = *x*\ :sub:`f` + ((*x*\ :sub:`r` *D*) >>> 16)
+
+with the low 32 bits kept. A prediction by one frame of *L* samples
+extrapolates by *D* = *L*, adds *L* << 8 to the timing, adds *Q* to every
+variance and increments the frame number. A seed is an extrapolation to the
+seed point that leaves the state unchanged.
+
+The gain of a channel is
+
+   *k* = min(floor(*P* 2\ :sup:`24` / (*P* + *R*)), 2\ :sup:`24` - 1)
+
+and 0 when *P* + *R* is zero. An update with a locked record forms the
+innovations *e*\ :sub:`p` = (phase << 8) - *x*\ :sub:`p`,
+*e*\ :sub:`f` = freq - *x*\ :sub:`f` and *e*\ :sub:`t` = timing - *x*\ :sub:`t`
+as signed 32-bit differences, and then
+
+   *x*\ :sub:`p` += (*k*\ :sub:`p` *e*\ :sub:`p`) >>> 24,
+   *x*\ :sub:`f` += (*k*\ :sub:`f` *e*\ :sub:`f`) >>> 24,
+   *x*\ :sub:`t` += (*k*\ :sub:`t` *e*\ :sub:`t`) >>> 24,
+   *x*\ :sub:`r` += (*k*\ :sub:`r` *e*\ :sub:`f`) >>> (8 + rate shift)
+
+   *P* -= (*k P*) >> 24 for each of the four channels.
+
+The first locked record in idle sets the phase, frequency and timing to its
+measurement, the rate to zero, every variance to ``P_INIT`` and the frame
+number to zero. Each locked record is followed by its snapshot and a
+prediction to the next frame.
+
+The reacquisition measures frequency and timing only. For a detection in
+signed bin *b* at offset *o* of the last window, with centre *c*,
+
+   *e*\ :sub:`f` = *b* << 25,
+   *e*\ :sub:`t` = ((*c* - 128 + *o*) << 8) - *x*\ :sub:`t`
+
+and the frequency, rate and timing are corrected as in an update, with the
+gains computed during the coast from the same frame's variances. Phase is not
+corrected, because the search gives no phase that the demodulator could use.
+The three variances are updated after the handoff record has left.
+
+Sequencer
+~~~~~~~~~
+
+The predictor is a micro-coded sequencer around one signed 32 x 24
+multiplier of three pipeline stages, which takes one product per cycle, and
+a serial divider for the gains. A register file holds the state, the
+variances, the gains and the intermediate results. Each command (initialize,
+update, coast entry, predict, handoff and finish) is a sequence of
+micro-operations. The handoff sequence only multiplies and adds, because the
+gains are ready, and it issues the seed well before the seed sample arrives.
+
+Capture and replay
+------------------
+
+Capture writes every sample into a ring of 2,048 samples in four single-port
+memories, two samples to a 32-bit word and consecutive words in consecutive
+banks. Each bank is therefore written once in eight samples. Capture freezes
+after the last sample of a search's last window, writing a partial word if
+that sample is the first of a pair, so the replay ends exactly with that
+sample. It restarts at once after a search without detection and after the
+last beat of a replay. Because capture is frozen during a replay, a capture
+write and a replay read never meet on one bank. The replay holds two beats in
+registers, so a truncation needs no further memory read.
+
+Register ring
+-------------
+
+The ring node runs in ``ring_clk`` and the register file in ``core_clk``. An
+access crosses with a four-phase handshake: the node raises a request level
+with the address, data and direction held in registers, the core answers
+with an acknowledge level and the read data and status held in registers,
+and both levels pass through two-stage synchronizers. The held registers have
+no reset, so data that was valid when the acknowledge rose stays valid
+through a reset of the other side. A core-in-reset flag, synchronized into
+``ring_clk``, makes the node answer at once with a failed status. The core
+drops a pending access when its synchronized request falls, and because writes
+are idempotent and no register clears on read, a repeated access has no
+second effect.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Use
+   * - energy
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 8, one per bin
+     - summed energy per offset; port B reads one offset ahead, port A writes
+   * - capture
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 4
+     - 2,048 samples, two per word, banks interleaved by word address
+   * - snapshot
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 2, side by side
+     - 64 slots of four 128-bit words, of which three are used
+
+Every memory read is registered at the macro's pins with no logic before the
+register, because the access takes 5.2 to 5.4 ns at the slow corner. The
+BIST inputs are tied off, the bit masks are tied to ones, and ``A_DLY`` and
+``B_DLY`` are tied to 1 as the datasheet requires.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``shift``
+   * - ``core_clk``
+     - 7.30 ns
+     - 40 ns
+   * - ``ring_clk``
+     - 40 ns, asynchronous to ``core_clk``
+     - 40 ns
+
+In ``func`` both ``test_mode`` and ``scan_en`` are low, and in ``shift`` both
+are high. There are no generated or divided clocks. Clock gates (the kit's
+``sg13g2_slgcp_1``, whose scan enable is ``scan_en``) stop the delay line,
+the DFT, the bin lanes and the predictor's register file when they are idle.
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. In ``test_mode`` the synchronizers are
+bypassed from their pins and the clock gates are opened by ``scan_en``.
+
+Scan uses eight chains: chains 0 to 6 in ``core_clk`` and chain 7 in
+``ring_clk``. No chain mixes clocks, and none ends on the first stage of a
+synchronizer.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at the slow corner
+   * - register to register
+     - 7.30 ns less 0.22 ns uncertainty and 5% derate, about 6.1 ns of logic
+   * - memory read
+     - 5.2 to 5.4 ns access plus derate, straight into a register at the pins
+   * - NCO accumulators
+     - one adder and the reseed mux per cycle; the seed waits in a register and a registered strobe selects it
+   * - bin bundle
+     - registered at both ends, one repeater stage between the DFT and the lanes
+   * - inputs and outputs
+     - registered at the pins; 4.0 ns less uncertainty for samples, 4.4 ns for records
+   * - clock insertion
+     - at most 3.0 ns to every sink, macros included
+   * - macro clocks
+     - every macro clock pin at least 0.7 ns ahead of the registers around it, to cover the macros' input hold of up to 0.98 ns
+
+Handoff latency
+---------------
+
+The handoff latency is counted in ``core_clk`` cycles from the cycle in which
+the window's last sample is at the pins to the cycle in which
+``handoff_valid`` is high, with a sample in every cycle. The handoff is
+complete when the first sample derotated from the new seed has left the
+derotator and the record is out. An assertion in the RTL holds that this
+sample is never later than ``handoff_valid``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Budget (cycles)
+   * - input register, derotator, delay line, segment sums
+     - 12
+   * - DFT and bundle
+     - 8
+   * - lane energy, accumulation, running maximum, best of the bins
+     - 9
+   * - correction with the precomputed gains, extrapolation, seed, record
+     - 24
+   * - reserved for the final revision's interpolation
+     - 35
+   * - margin
+     - 24
+   * - bound
+     - 112
+
+In the base revision the seed applies to the sample 64 samples after the
+window's last sample, so the latency is that delay plus the derotator's
+pipeline. The final revision moves the seed point later by the time its
+interpolation needs.
+
+.. |pi| unicode:: U+03C0
