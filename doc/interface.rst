@@ -462,6 +462,11 @@ handshake fall in both domains.
    * - end of ring reset
      - the ring node takes bytes from the third rising edge of ``ring_clk``, after seeing ``ring_in_valid`` low
 
+A write answered with the failed status because of a core reset may still
+have been done, since the core can see the request after its reset ends and
+before the ring withdraws it. Writes are idempotent, so the controller simply
+repeats it.
+
 The read data and status registers of the crossing have no reset. A read
 that was answered when the core reset arrived therefore still returns its
 data to the ring, and a write is never repeated with a second effect.

@@ -103,11 +103,17 @@ Coast entry
 ~~~~~~~~~~~
 
 At the coast entry the predictor restores its snapshot and then predicts
-frame by frame until the seed point of the frame lies at least 1,024 samples
+frame by frame until the seed point of the frame lies at least 2,048 samples
 after the sample count at the entry. That frame gets the first window. The
-margin covers the longest restore (63 predictions) with room to spare. The
-frame length is at least 2,048 samples, so every later frame's seed point is
-ahead of the predictor.
+restore takes about 115 cycles and each prediction eight more, so the margin
+covers about 240 predictions at one sample per cycle. That is more than the
+longest restore in normal use, which is a coast from the interval after a
+handoff back to the snapshot before the previous fade (at most 63 frames of
+look-back plus 60 frames of searching). A restore point further back, or a
+record whose timing is far from the sample count, can leave the first window
+armed late, and its first offsets are then scored on a delay line that is not
+yet full. The frame length is at least 2,048 samples, so every later frame's
+seed point is ahead of the predictor.
 
 Snapshots
 ~~~~~~~~~

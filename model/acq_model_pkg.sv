@@ -20,7 +20,7 @@ package acq_model_pkg;
   localparam logic [127:0] HEADER = 128'h3d9c2ee15afbd02461e44c4313c12036;
   localparam logic [31:0] ID_VALUE = 32'h6A1C_0100;
   localparam int HANDOFF_SEED_DELAY = 64;
-  localparam int COAST_LEAD = 1024;
+  localparam int COAST_LEAD = 2048;
 
   localparam int unsigned INDEX_MASK = 32'h00FF_FFFF;
   localparam int unsigned INDEX_HALF = 32'h0080_0000;
