@@ -13,6 +13,7 @@ all: model bench
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include tools/xcheck.mk
 
 # reference model on its own cases
 model: build/model/acq_model_run

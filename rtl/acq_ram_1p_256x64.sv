@@ -1,0 +1,35 @@
+module acq_ram_1p_256x64 (
+  input  logic        clk,
+  input  logic        en,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wr_data,
+  output logic [63:0] rd_data
+);
+
+  // read enable stays low on writes so the output keeps the last read word
+  logic read_enable;
+
+  assign read_enable = en & ~we;
+
+  RM_IHPSG13_1P_256x64_c2_bm_bist macro (
+    .A_CLK(clk),
+    .A_MEN(en),
+    .A_WEN(we),
+    .A_REN(read_enable),
+    .A_ADDR(addr),
+    .A_DIN(wr_data),
+    .A_DLY(1'b1),
+    .A_DOUT(rd_data),
+    .A_BM({64{1'b1}}),
+    .A_BIST_CLK(1'b0),
+    .A_BIST_EN(1'b0),
+    .A_BIST_MEN(1'b0),
+    .A_BIST_WEN(1'b0),
+    .A_BIST_REN(1'b0),
+    .A_BIST_ADDR(8'd0),
+    .A_BIST_DIN(64'd0),
+    .A_BIST_BM(64'd0)
+  );
+
+endmodule
