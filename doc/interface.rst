@@ -174,6 +174,12 @@ previous record. In every other state it is high, and records are accepted
 and dropped, apart from the first locked record in the idle state, which
 starts tracking.
 
+In tracking, the record of a frame must arrive at least 512 samples before
+the seed point of the next frame (the next header start less 256 samples),
+because the update and prediction must be done before the NCO reaches that
+point. The demodulator normally sends a record shortly after the header it
+describes, which leaves most of a frame.
+
 The engine keeps no timestamp of a record's arrival. The state machine
 reacts to where the record falls in the sample stream only at the coast
 entry, and a record should therefore reach the block at least 64 samples away
@@ -328,7 +334,12 @@ release is dropped whole and never misread.
 Registers
 ---------
 
-Registers are 32 bits wide and sit in the core clock domain. Settings are
+Registers are 32 bits wide and sit in the core clock domain. The window shift is
+limited to 10 bits so that a change between two searches can never move the
+next window's arm point behind the sample stream (the next frame's seed point
+stays at least 600 samples ahead with a frame of 2,048 samples). The rate
+shift divides the frequency innovation by the frame length when it updates
+the Doppler rate, so its reset value of 12 suits frames near 4,096 samples. Settings are
 read by the engine at defined points: the header count, threshold and window
 shift when a search starts, and the search limit and look-back at the coast
 entry. A write during a search therefore applies to the next one. Writes are
@@ -355,7 +366,7 @@ idempotent and no register clears on read.
    * - 0x0002
      - ``SEARCH``
      - RW
-     - 0x00030410
+     - 0x00C30410
      - 1:0 headers per search minus one, 7:4 search limit (0 acts as 1), 13:8 look-back in frames, 19:16 missing-record timeout in frames (0 acts as 1), 23:20 rate shift
    * - 0x0003
      - ``THRESHOLD``
@@ -366,7 +377,7 @@ idempotent and no register clears on read.
      - ``WINDOW_SHIFT``
      - RW
      - 0
-     - 15:0 signed offset of the window centre from the predicted header start, in samples
+     - 9:0 signed offset of the window centre from the predicted header start, -512 to 511 samples; reads back sign-extended to bits 15:0
    * - 0x0005
      - ``P_INIT``
      - RW

@@ -43,7 +43,7 @@ package acq_model_pkg;
 
   localparam logic [31:0] FRAME_LEN_RESET = 32'd4000;
   localparam logic [31:0] FRAME_LEN_MASK = 32'h0000_0FFF;
-  localparam logic [31:0] SEARCH_RESET = 32'h0003_0410;
+  localparam logic [31:0] SEARCH_RESET = 32'h00C3_0410;
   localparam logic [31:0] SEARCH_MASK = 32'h00FF_3FF3;
   localparam logic [31:0] THRESHOLD_RESET = 32'h0010_0000;
   localparam logic [31:0] P_INIT_RESET = 32'h0010_0000;
@@ -359,7 +359,7 @@ package acq_model_pkg;
         ADDR_FRAME_LEN: reg_frame_len = value & FRAME_LEN_MASK;
         ADDR_SEARCH: reg_search = value & SEARCH_MASK;
         ADDR_THRESHOLD: reg_threshold = value;
-        ADDR_WINDOW_SHIFT: reg_window_shift = value & 32'h0000_FFFF;
+        ADDR_WINDOW_SHIFT: reg_window_shift = {22'd0, value[9:0]} | (value[9] ? 32'h0000_FC00 : 32'h0);
         ADDR_P_INIT: reg_p_init = value & WORD24_MASK;
         default: begin
           if (addr >= ADDR_Q_P && addr < ADDR_Q_P + 4) reg_q[addr - ADDR_Q_P] = value & WORD24_MASK;

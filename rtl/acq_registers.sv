@@ -205,7 +205,7 @@ module acq_registers (
       search_limit_value <= 4'd1;
       lookback <= 6'd4;
       timeout_value <= 4'd3;
-      rate_shift <= 4'd0;
+      rate_shift <= 4'd12;
       threshold <= 32'h0010_0000;
       window_shift <= '0;
       p_init <= 24'h10_0000;
@@ -224,7 +224,7 @@ module acq_registers (
           rate_shift <= req_wdata[23:20];
         end
         16'h0003: threshold <= req_wdata;
-        16'h0004: window_shift <= req_wdata[15:0];
+        16'h0004: window_shift <= {{6{req_wdata[9]}}, req_wdata[9:0]};
         16'h0005: p_init <= req_wdata[23:0];
         16'h0006: q_value[0] <= req_wdata[23:0];
         16'h0007: q_value[1] <= req_wdata[23:0];

@@ -134,7 +134,7 @@ def gain(P, R):
 class Regs:
     def __init__(self):
         self.frame_len = 4096 & 0xFFF
-        self.search = 0x00030410
+        self.search = 0x00C30410
         self.threshold = 0x00100000
         self.window_shift = 0
         self.p_init = 0x100000
@@ -165,7 +165,7 @@ class Regs:
         if addr == 1: self.frame_len = data & 0xFFF
         elif addr == 2: self.search = data & 0x00FF3FF3
         elif addr == 3: self.threshold = data & M32
-        elif addr == 4: self.window_shift = data & 0xFFFF
+        elif addr == 4: self.window_shift = (data & 0x3FF) | (0xFC00 if data & 0x200 else 0)
         elif addr == 5: self.p_init = data & M24
         elif 6 <= addr <= 9: self.q[addr - 6] = data & M24
         elif 10 <= addr <= 13: self.r[addr - 10] = data & M24
