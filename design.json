@@ -1,0 +1,54 @@
+{
+  "top": "galium_acq",
+  "files": [
+    "rtl/acq_pkg.sv",
+    "rtl/acq_clock_gate.sv",
+    "rtl/acq_sync.sv",
+    "rtl/acq_reset_sync.sv",
+    "rtl/acq_ram_2p_256x32.sv",
+    "rtl/acq_ram_1p_256x32.sv",
+    "rtl/acq_ram_1p_256x64.sv",
+    "rtl/acq_trig_table.sv",
+    "rtl/acq_nco.sv",
+    "rtl/acq_correlator.sv",
+    "rtl/acq_dft.sv",
+    "rtl/acq_bin_lane.sv",
+    "rtl/acq_peak.sv",
+    "rtl/acq_multiplier.sv",
+    "rtl/acq_divider.sv",
+    "rtl/acq_predictor.sv",
+    "rtl/acq_capture.sv",
+    "rtl/acq_registers.sv",
+    "rtl/acq_ring.sv",
+    "rtl/acq_control.sv",
+    "rtl/galium_acq.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 7.3, "target_ns": 7.3},
+    {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "ring_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "galium_acq_tb",
+    "files": ["model/acq_model_pkg.sv", "tb/galium_acq_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload +seed=1"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/acq_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/galium_acq.func.sdc"]},
+  "goal": {"figure": "bench_sample_rate_msps", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
