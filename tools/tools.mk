@@ -1,0 +1,52 @@
+TOP ?= galium_acq
+THREADS ?= 8
+RTL_FILES ?= $(or $(RTL),rtl/acq_pkg.sv $(filter-out rtl/acq_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+
+# tool commands
+SYNTH = gatesyn tools/synth.tcl threads $(THREADS)
+REFERENCE = gatesyn ref
+EQUIV = eqcheck
+PNR = laypnr
+SIM = poppy sim
+SIM_VERILATE = poppy verilate
+
+# slow corner views
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+SLOW_LIBS = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+# synthesis
+SYNTH_DIR = build/$(TOP)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+FUNC_SDC = constraints/$(TOP).func.sdc
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.f
+	$(SYNTH) top $(TOP) files $(SYNTH_DIR)/files.f sdc $(FUNC_SDC) out $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
+
+.PHONY: synth synth-hierarchy equiv
+synth: $(SYNTH_NETLIST)
+
+# the same build with every module kept, for area by module
+synth-hierarchy: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
+	mkdir -p build/$(TOP)/synth_hierarchy
+	printf '%s\n' $(RTL_FILES) > build/$(TOP)/synth_hierarchy/files.f
+	$(SYNTH) top $(TOP) files build/$(TOP)/synth_hierarchy/files.f sdc $(FUNC_SDC) hierarchy kept \
+	  out build/$(TOP)/synth_hierarchy > build/$(TOP)/synth_hierarchy/synth.log 2>&1 \
+	  || { tail -40 build/$(TOP)/synth_hierarchy/synth.log; exit 1; }
+
+# equivalence of a netlist with the RTL, by default the synthesized one
+EQUIV_DIR = build/$(TOP)/equiv
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+
+equiv: $(EQUIV_NETLIST)
+	mkdir -p $(EQUIV_DIR)
+	$(REFERENCE) --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out --ignore-assertions \
+	  --findings $(EQUIV_DIR)/reference.found -o $(EQUIV_DIR)/reference.v $(RTL_FILES)
+	tclsh tools/equiv/prepare.tcl top $(TOP) work $(EQUIV_DIR)/run reference $(EQUIV_DIR)/reference.v \
+	  netlist $(EQUIV_NETLIST) stages $(SYNTH_DIR)/stages threads $(THREADS)
+	cd $$(readlink -f $(EQUIV_DIR)/run) && $(EQUIV) --config job.yaml
