@@ -7,13 +7,14 @@ JOBS ?= 8
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
-.PHONY: all model bench ci signoff clean
+.PHONY: all model bench ci signoff clean check-placed equiv-placed early
 
 all: model bench
 
 -include tools/tools.mk
 -include flow/flow.mk
 -include tools/xcheck.mk
+-include tools/scan.mk
 
 # reference model on its own cases
 model: build/model/acq_model_run
@@ -28,3 +29,32 @@ bench:
 
 clean:
 	rm -rf build/*
+
+# placed database held to the flow's own rules: no constraint that matches nothing,
+# legal macros, every supply pin connected; also writes the placed netlist
+PLACED_NETLIST := $(BUILD)/3_3_detail_place.v
+
+check-placed: $(BUILD)/3_3_detail_place.odb
+	$(layout_env) CHECK_ODB=$(BUILD)/3_3_detail_place.odb CHECK_NETLIST=$(PLACED_NETLIST) \
+	  $(PNR) -exit flow/check_placed.tcl > $(BUILD)/logs/check_placed.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/check_placed.log; exit 1; }
+	! grep -E 'STA-[0-9]+\].*(not found|does nothing)' $(BUILD)/logs/check_placed.log
+	tail -1 $(BUILD)/logs/check_placed.log
+
+equiv-placed: check-placed
+	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST)
+
+early: $(BUILD)/3_3_detail_place.def
+	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/3_3_detail_place.def --out build/signoff/early
+
+# what every landing runs
+ci:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/ci
+	$(MAKE) model
+	$(MAKE) place
+	$(MAKE) check-placed
+	$(MAKE) check-floorplan
+	$(MAKE) equiv-placed
+	$(MAKE) early
+	$(MAKE) xcheck
+	$(MAKE) scan-check
