@@ -25,20 +25,51 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 7.3, "target_ns": 7.3},
-    {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "core_clk",
+      "period_ns": 7.3,
+      "target_ns": 7.3
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "galium_acq_tb",
-    "files": ["model/acq_model_pkg.sv", "tb/galium_acq_tb.sv"],
+    "files": [
+      "model/acq_model_pkg.sv",
+      "tb/galium_acq_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload +seed=1"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=fades +seed=2",
+      "+test=replay +seed=3",
+      "+test=energy +seed=4",
+      "+test=ring +seed=5",
+      "+test=resets +seed=6",
+      "+test=records +seed=7",
+      "+test=random +seed=8",
+      "+test=random +seed=9",
+      "+test=random +seed=10",
+      "+test=resets +seed=11"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/acq_model_pkg.sv",
@@ -48,7 +79,18 @@
     "RM_IHPSG13_1P_256x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/galium_acq.func.sdc"]},
-  "goal": {"figure": "bench_sample_rate_msps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/galium_acq.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sample_rate_msps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
