@@ -11,8 +11,10 @@ specification (Signal path and Predictor sections).
 Ports
 -----
 
-Every input is registered in the first flip-flop stage after its pin, and
-every output is driven straight from a flip-flop. The block has 307 signal
+Every input is registered in the first flip-flop stage after its pin, with
+one exception: ``replay_tready`` drives the replay's handshake logic directly,
+as AXI4-Stream expects, within its input budget. Every output is driven
+straight from a flip-flop. The block has 307 signal
 pins in both revisions.
 
 .. list-table::
@@ -172,7 +174,8 @@ high.
 it ends. In the tracking state it is low while the predictor is busy with the
 previous record. In every other state it is high, and records are accepted
 and dropped, apart from the first locked record in the idle state, which
-starts tracking.
+starts tracking. It is also low in the cycle in which ``handoff_valid`` is
+high, and for one cycle after each record taken in idle or tracking.
 
 In tracking, the record of a frame must arrive at least 512 samples before
 the seed point of the next frame (the next header start less 256 samples),
@@ -264,7 +267,11 @@ one sample per beat, ending with the last sample of the detecting window,
 which carries ``replay_tlast``. The packet holds the samples taken since
 capture last restarted, at most 2,048. Capture restarts at the coast entry,
 after a search without detection, and after the last beat of a replay has
-been accepted. The usual AXI4-Stream rules hold: ``replay_tdata`` and
+been accepted. After a search without detection the restart comes when the
+decision is made, about 30 cycles after the window's last sample. Samples
+taken between the freeze and that restart are not captured, so the next
+packet can hold fewer than 2,048 samples when the frame is shorter than about
+2,080 samples. The usual AXI4-Stream rules hold: ``replay_tdata`` and
 ``replay_tlast`` stay stable while ``replay_tvalid`` is high and
 ``replay_tready`` is low.
 

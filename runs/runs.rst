@@ -1,0 +1,37 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner in
+``func`` unless a column says otherwise; placement figures use estimated
+wires and ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - first synthesis
+     - synthesis
+     - -0.96 (estimate)
+     - -109.9
+     - not timed
+     - not routed
+     - not routed
+     - 972,079
+     - 01_first_synthesis
+   * - first placement
+     - detailed placement
+     - +0.443
+     - 0.000
+     - not timed
+     - none at global route
+     - not routed
+     - not read
+     - 02_first_placement
