@@ -477,4 +477,93 @@ window's last sample, so the latency is that delay plus the derotator's
 pipeline. The final revision moves the seed point later by the time its
 interpolation needs.
 
+Size
+----
+
+The first synthesis at eight bins gave 55,825 cells and 11,221 flip-flops,
+against the requirements' estimate of 30,500 cells. Cells per module and the
+choice of the bin count are recorded with that run. One bin costs about 2,670
+cells, above the 2,179 at which the plan's rule (the smallest sum of the
+relative errors in cells and macros) would still keep eight bins. ``BINS``
+stays 8 because the requirements give the block 14 SRAM macros and the
+floorplan of four macro rows in both revisions. The excess over the estimate
+is an open item. Its largest part is the predictor (about 14,000 cells
+against 6,500 planned), whose register file has three read ports.
+
+Floorplan
+---------
+
+The outline follows from the synthesized area. The standard cells take
+1,135,765 um2 with every flip-flop at its scan size, and the 14 macros take
+1,154,448 um2. At 51% utilization outside the macros the core needs
+
+   1,154,448 + 1,135,765 / 0.51 = 3.38 mm2
+
+which at a ratio of 3:2 gives a core of 2,252.16 x 1,500.66 um (397 rows of
+3.78 um) and a die of 2,272.32 x 1,523.34 um, with margins of 10.08 and
+11.34 um that keep the rows and tracks on their pitches. A macro row needs at
+least 416.64 + 2 x 702.83 + 2 x 90 = 2,002 um, so the width is set by the
+area and not by the rows.
+
+The macros stand in four rows along the north and south edges. Each row holds
+a capture memory at the west end and two energy memories, with gaps of
+214.93 um between them. Rows N1 and S1 lie on the core edges in orientations
+R0 and MX, with their pins facing channels of 60 um that hold the lanes of
+their bins. Rows N2 and S2 face the central band. The snapshot pair stands at
+the east end of the band, 100 um from the east edge, R0 above MX, facing a
+channel of 100 um that opens at both ends. Orientations R0 and MX keep every
+macro's Metal4 supply straps upright.
+
+.. code-block:: text
+
+    +-------+-------+----------------+-------+----------------+
+    | C0    |  gap  |  E0            |  gap  |  E1            |  N1, R0
+    | channel N: lanes of E0 and E1, capture port              |
+    | C1    |  gap  |  E2            |  gap  |  E3            |  N2, R0
+    |                                                          |
+    | west pins     band: NCO, correlator, DFT,   S0 (R0)      |  east pins
+    |               lanes of E2 to E5, peak,      channel      |
+    |               predictor, control            S1 (MX)      |
+    |                                                          |
+    | C2    |  gap  |  E4            |  gap  |  E5            |  S2, MX
+    | channel S: lanes of E6 and E7, capture port              |
+    | C3    |  gap  |  E6            |  gap  |  E7            |  S1, MX
+    +-------+-------+----------------+-------+----------------+
+
+The macros block Metal1 to Metal4, so every wire between a channel and the
+band crosses a gap. The band holds most of the logic and is kept below about
+70% after placement. The first placement put 62.9% in the band, 75.9% and
+75.7% in the lane channels and 40.1% in the snapshot channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+   * - ``sample_*``, ``meas_*``
+     - west, along the band
+     - Metal3
+   * - ``replay_*``, ``handoff_*``, ``status``
+     - east, along the band above and below the snapshot pair
+     - Metal3
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - north, over the west gap of row N1
+     - Metal2
+   * - clocks, resets, ``ring_*``
+     - north, over the east gap of row N1
+     - Metal2
+
+Power grid
+----------
+
+The grid has Metal1 followpins, joined by via stacks to vertical TopMetal1
+stripes of 2.2 um at a pitch of 75.6 um, which are the block's supply pins.
+Metal5 stripes of 1.6 um at a pitch of 25.2 um cross every macro's Metal4
+supply pins. Over the standard cells Metal5 is sparse (1.6 um every 98.28 um,
+between two rails), because it is the only layer that crosses the macro rows.
+Signals use Metal1 to Metal5. TopMetal2 is left to the chip, whose straps are
+assumed to cross the block every 100 um, alternating VDD and VSS, and the
+static IR drop analysis feeds the grid only at those crossings.
+
 .. |pi| unicode:: U+03C0
