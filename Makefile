@@ -41,7 +41,9 @@ check-placed: $(BUILD)/3_3_detail_place.odb
 	! grep -E 'STA-[0-9]+\].*(not found|does nothing)' $(BUILD)/logs/check_placed.log
 	tail -1 $(BUILD)/logs/check_placed.log
 
-equiv-placed: check-placed
+# the netlist comes from check-placed, which runs first in ci
+equiv-placed:
+	test -s $(PLACED_NETLIST)
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST)
 
 early: $(BUILD)/3_3_detail_place.def
