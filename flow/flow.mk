@@ -44,9 +44,22 @@ $(eval $(call stage,3_1_global_place,$(LAYOUT_DIR)/2_5_pdn.odb $(timed)))
 $(eval $(call stage,3_2_scan_stitch,$(LAYOUT_DIR)/3_1_global_place.odb))
 $(eval $(call stage,3_3_detail_place,$(LAYOUT_DIR)/3_2_scan_stitch.odb $(timed)))
 
-layout_inputs = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(wildcard flow/*.tcl) \
-  $(foreach stage,2_1_floorplan 2_2_scan_swap 2_3_macro_place 2_4_pin_place 2_5_pdn 3_1_global_place 3_2_scan_stitch 3_3_detail_place,$(LAYOUT_DIR)/$(stage).odb) \
-  $(LAYOUT_DIR)/3_3_detail_place.def
+# clock tree to the final database
+tree_timed = $(timed) flow/tree_timing.tcl flow/wire_rc.tcl
+
+$(eval $(call stage,4_1_cts,$(LAYOUT_DIR)/3_3_detail_place.odb $(tree_timed)))
+$(eval $(call stage,4_2_repair,$(LAYOUT_DIR)/4_1_cts.odb $(tree_timed)))
+$(eval $(call stage,4_3_hold,$(LAYOUT_DIR)/4_2_repair.odb $(tree_timed)))
+$(eval $(call stage,5_1_grt,$(LAYOUT_DIR)/4_3_hold.odb $(tree_timed) flow/global_route.tcl))
+$(eval $(call stage,5_2_antenna,$(LAYOUT_DIR)/5_1_grt.odb $(tree_timed) flow/global_route.tcl))
+$(eval $(call stage,5_3_route,$(LAYOUT_DIR)/5_2_antenna.odb $(tree_timed)))
+$(eval $(call stage,5_4_fill,$(LAYOUT_DIR)/5_3_route.odb))
+
+layout_stages = 2_1_floorplan 2_2_scan_swap 2_3_macro_place 2_4_pin_place 2_5_pdn 3_1_global_place 3_2_scan_stitch 3_3_detail_place \
+  4_1_cts 4_2_repair 4_3_hold 5_1_grt 5_2_antenna 5_3_route 5_4_fill 6_final
+layout_inputs = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(wildcard flow/*.tcl flow/*.py scripts/*.tcl) \
+  $(foreach stage,$(layout_stages),$(LAYOUT_DIR)/$(stage).odb) \
+  $(LAYOUT_DIR)/3_3_detail_place.def $(LAYOUT_DIR)/6_final.def
 $(foreach file,$(sort $(layout_inputs)),$(eval $(call stamp_rule,$(file))))
 
 # the detailed placement's own DEF
@@ -77,3 +90,80 @@ check-floorplan: $(CHECK_DEF)
 	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) CHECK_DEF=$(CHECK_DEF) \
 	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 FORCE:
+
+# final database, DEF, netlist, constraints and parasitics
+$(LAYOUT_DIR)/6_final.odb: $(call stamps,flow/6_final.tcl flow/setup.tcl $(tree_timed) $(LAYOUT_DIR)/5_4_fill.odb)
+	$(layout_env) $(PNR) -exit flow/6_final.tcl > $(LAYOUT_DIR)/logs/6_final.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/6_final.log; exit 1; }
+$(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.sdc $(LAYOUT_DIR)/6_final.spef: $(LAYOUT_DIR)/6_final.odb
+
+# GDS merged from the DEF and the cells' layouts
+KLAYOUT ?= klayout
+layout_macros = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+gds_lefs = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(layout_macros),$(SRAM_DIR)/lef/$(macro).lef)
+gds_cells = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(layout_macros),$(SRAM_DIR)/gds/$(macro).gds)
+
+$(LAYOUT_DIR)/6_final.gds: $(call stamps,flow/6_gds.py $(LAYOUT_DIR)/6_final.def)
+	$(KLAYOUT) -zz -rd design=$(TOP) -rd def_file=$(LAYOUT_DIR)/6_final.def \
+	  -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lef_files="$(gds_lefs)" -rd gds_files="$(gds_cells)" -rd allow_empty='RM_IHPSG13_.*BITKIT.*' \
+	  -rd out_file=$@ -r flow/6_gds.py > $(LAYOUT_DIR)/logs/6_gds.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/6_gds.log; exit 1; }
+
+# picture of the routed layout, drawn from the DEF
+$(LAYOUT_DIR)/reports/6_final.png: $(call stamps,flow/picture.tcl $(LAYOUT_DIR)/6_final.def)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	  PICTURE_DEF=$(LAYOUT_DIR)/6_final.def PICTURE=$@ \
+	  $(OPENROAD) -exit -no_init flow/picture.tcl > $(LAYOUT_DIR)/logs/6_picture.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/6_picture.log; exit 1; }
+
+.PHONY: cts grt route final gds final-picture
+cts: $(LAYOUT_DIR)/4_3_hold.odb
+grt: $(LAYOUT_DIR)/5_1_grt.odb
+route: $(LAYOUT_DIR)/5_3_route.odb
+final: $(LAYOUT_DIR)/6_final.odb
+gds: $(LAYOUT_DIR)/6_final.gds
+final-picture: $(LAYOUT_DIR)/reports/6_final.png
+
+# insertion delay, macro lead and port register skew of the routed layout, with its parasitics
+CLOCKS_DEF ?= $(LAYOUT_DIR)/6_final.def
+CLOCKS_SPEF ?= $(LAYOUT_DIR)/6_final.spef
+.PHONY: check-clocks
+check-clocks: $(CLOCKS_DEF) $(CLOCKS_SPEF)
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) FUNC_SDC=$(LAYOUT_SDC) \
+	  CHECK_DEF=$(CLOCKS_DEF) CHECK_SPEF=$(CLOCKS_SPEF) CHECK_REPORT=$(LAYOUT_DIR)/reports/clocks.rpt \
+	  $(PNR) -exit scripts/check_clocks.tcl
+
+# hand-off views
+VIEWS_DIR = $(LAYOUT_DIR)/views
+view_corners = slow fast typ
+views_env = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) RESULTS_DIR=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_DIR)
+
+$(VIEWS_DIR)/galium_acq.model.sdc: $(LAYOUT_SDC)
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+
+$(VIEWS_DIR)/galium_acq.lef: $(LAYOUT_DIR)/6_final.odb flow/views_abstract.tcl
+	@mkdir -p $(@D)
+	$(views_env) $(PNR) -exit flow/views_abstract.tcl > $(LAYOUT_DIR)/logs/views_lef.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/views_lef.log; exit 1; }
+
+$(VIEWS_DIR)/galium_acq_%.lib: $(LAYOUT_DIR)/6_final.odb $(VIEWS_DIR)/galium_acq.model.sdc flow/views_liberty.tcl
+	$(views_env) VIEW_CORNER=$* $(PNR) -exit flow/views_liberty.tcl > $(LAYOUT_DIR)/logs/views_$*.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/views_$*.log; exit 1; }
+
+$(VIEWS_DIR)/galium_acq.%: $(LAYOUT_DIR)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: views
+views: $(foreach view,lef gds v spef sdc,$(VIEWS_DIR)/galium_acq.$(view)) \
+  $(foreach corner,$(view_corners),$(VIEWS_DIR)/galium_acq_$(corner).lib)
+
+# IR feed points where the chip's TopMetal2 straps cross the block's TopMetal1 stripes
+POWER_TOML = signoff/$(TOP).power.toml
+.PHONY: power-sources
+power-sources: $(LAYOUT_DIR)/6_final.def scripts/power_sources.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) POWER_DEF=$(LAYOUT_DIR)/6_final.def POWER_TOML=$(POWER_TOML) \
+	  $(OPENROAD) -exit -no_init scripts/power_sources.tcl

@@ -1,0 +1,9 @@
+source $::env(FLOW_DIR)/setup.tcl
+read_db $::env(RESULTS_DIR)/5_3_route.odb
+
+# plain fill, because the kit's decap cells break rule M1.b
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/5_4_fill.odb
