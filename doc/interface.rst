@@ -175,7 +175,10 @@ it ends. In the tracking state it is low while the predictor is busy with the
 previous record. In every other state it is high, and records are accepted
 and dropped, apart from the first locked record in the idle state, which
 starts tracking. It is also low in the cycle in which ``handoff_valid`` is
-high, and for one cycle after each record taken in idle or tracking.
+high, and for one cycle after each record taken in idle or tracking. A record
+taken at the clock edge that raises ``handoff_valid`` belongs to tracking: it
+is held until the predictor has finished the handoff and then runs an update
+like any other record.
 
 In tracking, the record of a frame must arrive at least 512 samples before
 the seed point of the next frame (the next header start less 256 samples),

@@ -493,21 +493,22 @@ against 6,500 planned), whose register file has three read ports.
 Floorplan
 ---------
 
-The outline follows from the synthesized area. The standard cells take
-1,135,765 um2 with every flip-flop at its scan size, and the 14 macros take
-1,154,448 um2. At 51% utilization outside the macros the core needs
+The outline follows from the synthesized area of the frozen RTL. Its
+standard cells take 1,161,497 um2 with every flip-flop (11,653) at its scan
+size, and the 14 macros take 1,154,448 um2. At 51% utilization outside the
+macros the core needs
 
-   1,154,448 + 1,135,765 / 0.51 = 3.38 mm2
+   1,154,448 + 1,161,497 / 0.51 = 3.43 mm2
 
-which at a ratio of 3:2 gives a core of 2,252.16 x 1,500.66 um (397 rows of
-3.78 um) and a die of 2,272.32 x 1,523.34 um, with margins of 10.08 and
+which at a ratio of 3:2 gives a core of 2,268.96 x 1,512.00 um (400 rows of
+3.78 um) and a die of 2,289.12 x 1,534.68 um, with margins of 10.08 and
 11.34 um that keep the rows and tracks on their pitches. A macro row needs at
 least 416.64 + 2 x 702.83 + 2 x 90 = 2,002 um, so the width is set by the
 area and not by the rows.
 
 The macros stand in four rows along the north and south edges. Each row holds
 a capture memory at the west end and two energy memories, with gaps of
-214.93 um between them. Rows N1 and S1 lie on the core edges in orientations
+223.33 um between them. Rows N1 and S1 lie on the core edges in orientations
 R0 and MX, with their pins facing channels of 60 um that hold the lanes of
 their bins. Rows N2 and S2 face the central band. The snapshot pair stands at
 the east end of the band, 100 um from the east edge, R0 above MX, facing a

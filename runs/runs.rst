@@ -35,3 +35,39 @@ wires and ideal clocks.
      - not routed
      - not read
      - 02_first_placement
+   * - first route (A)
+     - GDS
+     - -0.023
+     - -0.023
+     - +0.030
+     - 0
+     - 0
+     - not read
+     - 03_first_routing
+   * - route B
+     - GDS
+     - -0.030
+     - -0.035
+     - +0.046
+     - 0
+     - 0
+     - not read
+     - 03_first_routing
+   * - route C
+     - GDS
+     - +0.022
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - not read
+     - 03_first_routing
+   * - route D
+     - GDS
+     - +0.149
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 1,284,312
+     - 03_first_routing

@@ -16,6 +16,7 @@ module galium_acq_tb;
   localparam int DEMOD_TRACK = 1;
   localparam int DEMOD_LOST = 2;
   localparam int FADE_MARGIN = 300;
+  localparam int PREDICT_CYCLES = 8;
 
   // one bin is 1/128 turn per sample. An offset of 3.6 bins leaks enough into the neighbour bin to outweigh the header sidelobes.
   localparam logic [31:0] BIN_STEP = 32'h0200_0000;
@@ -195,6 +196,11 @@ module galium_acq_tb;
   int burst_at_handoff = 0;
   logic [95:0] burst_record = '0;
   int burst_taken_at_handoff = 0;
+  bit burst_locked = 1'b0;
+  longint burst_take_cycle = -1;
+  int locked_at_fire = 0;
+  longint ready_low_until = -1;
+  longint record_take_cycle = 0;
 
   // replay reader
 
@@ -361,6 +367,13 @@ module galium_acq_tb;
     return {timing, freq, phase, 7'($urandom), 1'b1};
   endfunction
 
+  // a locked record for a frame whose header is still ahead, extrapolated from the carrier now
+  function automatic logic [95:0] measurement_ahead(longint frame);
+    logic [31:0] phase;
+    phase = carrier_phase + carrier_freq * 32'(header_at(frame) - n_acc);
+    return {32'(header_at(frame) << 8), carrier_freq, phase[31:8], 7'($urandom), 1'b1};
+  endfunction
+
   function automatic void queue_record(logic [95:0] record);
     if (rec_queue.size() == 0) rec_wait = rec_gaps ? rec_gap_pre : 0;
     rec_queue.push_back(record);
@@ -442,6 +455,9 @@ module galium_acq_tb;
     last_handoff = '0;
     prev_handoff_valid = 1'b0;
     energy_known = 1'b0;
+    ready_low_until = -1;
+    burst_locked = 1'b0;
+    burst_take_cycle = -1;
   endfunction
 
   // replay packets
@@ -511,6 +527,8 @@ module galium_acq_tb;
     // in test mode the reset synchronizer is bypassed, so the third-edge rule does not apply
     if (!test_mode && core_cycle - core_release_cycle <= 2 && meas_ready !== 1'b0) fail("meas_ready high before the third edge after core reset");
     if ($isunknown({meas_ready, replay_tvalid, handoff_valid, status})) fail("unknown value on a core control output");
+    if (meas_ready === 1'b1 && core_cycle <= ready_low_until)
+      fail($sformatf("meas_ready high %0d cycles after a record taken in idle or track", core_cycle - record_take_cycle));
 
     // handoff
     if (handoff_valid === 1'b1) begin
@@ -520,6 +538,7 @@ module galium_acq_tb;
       handoff_cycle = core_cycle;
       handoff_seen = handoff_data;
       if (rx_beats.size() > 0) fail("handoff while the previous replay packet is unfinished");
+      if (meas_ready === 1'b1) fail("meas_ready high in the handoff_valid cycle");
       if (model.handoff_q.size() == 0) begin
         fail($sformatf("handoff %h with none expected", handoff_data));
       end else begin
@@ -540,6 +559,7 @@ module galium_acq_tb;
         relock_frame = frame_now() + 1;
       end
       last_handoff = handoff_data;
+      if (burst_locked) locked_record_at_fire();
       if (verbose) note($sformatf("handoff %0d: offset %0d bin %0d headers %0d, windows %0d, latency %0d, carrier %h x_f %h",
                                   handoffs, handoff_data[39:32], $signed(handoff_data[31:28]), handoff_data[3:2] + 1, windows_seen, max_latency,
                                   carrier_freq, model.read_reg(ADDR_X_P + 1)));
@@ -626,10 +646,41 @@ module galium_acq_tb;
     end
   endfunction
 
+  // a record taken in idle or track drops meas_ready for a cycle, and a locked one keeps it low while the predictor runs
+  function automatic void hold_ready_after(logic [95:0] record);
+    if (model.state != ST_IDLE && model.state != ST_TRACK) return;
+    record_take_cycle = core_cycle;
+    ready_low_until = core_cycle + (record[0] ? PREDICT_CYCLES : 1);
+  endfunction
+
+  // the record taken at the edge that raises handoff_valid belongs to track, so it waits for the finish and then updates
+  function automatic void locked_record_at_fire();
+    burst_locked = 1'b0;
+    if (burst_take_cycle != core_cycle - 1) begin
+      fail("no locked record taken in the cycle before handoff_valid");
+      return;
+    end
+    if (model.state != ST_TRACK) begin
+      fail("model still coasting when handoff_valid rose");
+      return;
+    end
+    hold_ready_after(burst_record);
+    model.push_record(burst_record);
+    note_model_status();
+    locked_at_fire++;
+  endfunction
+
   function automatic void drive_record();
     meas_valid = 1'b0;
     meas_data = {32'($urandom), 32'($urandom), 32'($urandom)};
     if (core_in_reset) return;
+    if (burst_locked) begin
+      // records before the handoff land in coast and are dropped, so the model sees only the last one
+      meas_valid = 1'b1;
+      meas_data = burst_record;
+      if (meas_ready === 1'b1) burst_take_cycle = core_cycle;
+      return;
+    end
     if (burst_unlocked) begin
       meas_valid = 1'b1;
       meas_data = burst_record;
@@ -651,6 +702,7 @@ module galium_acq_tb;
     meas_valid = 1'b1;
     meas_data = rec_queue[0];
     if (meas_ready === 1'b1) begin
+      hold_ready_after(rec_queue[0]);
       model.push_record(rec_queue[0]);
       if (verbose) note($sformatf("record %h at sample %0d", rec_queue[0], n_acc));
       note_model_status();
@@ -1397,6 +1449,26 @@ module galium_acq_tb;
     if (handoff_seen[3:2] != 2'd0) fail("new header count not used by the next search");
     if (handoff_seen[31:28] != 4'd2) fail($sformatf("peak bin %0d, expected +2", $signed(handoff_seen[31:28])));
     read_energy(256);
+
+    // a quiet window whose detection only bit 11 of the threshold decides
+    wait_frame(frame_now() + 3);
+    reg_write(ADDR_THRESHOLD, 32'h0000_0800);
+    first = frame_now() + 1;
+    window = coast_first_window(first);
+    fade(first, window + 1);
+    noise_level = 1;
+    wait_status(4'b0100, 4'b0100, 8 * 2300, "quiet window");
+    reg_write(ADDR_THRESHOLD, THRESHOLD_RESET);
+    wait_status(4'b0100, 4'b0000, 2300, "end of the quiet window");
+    noise_level = 5;
+    cycles(60);
+    if (model.peak_detected || model.peak_energy == 0 || model.peak_energy > 32'h0000_0800)
+      fail($sformatf("quiet window left a peak of %h, outside 1 to 800", model.peak_energy));
+    note($sformatf("quiet window peak %h against a threshold of 800", model.peak_energy));
+    reg_check(ADDR_PEAK);
+    reg_check(ADDR_PEAK_ENERGY);
+    wait_handoff(4);
+    read_energy(256);
     finish_test();
   endtask
 
@@ -1895,9 +1967,31 @@ module galium_acq_tb;
     if (handoffs == earlier) fail("no handoff during the record burst");
     if (burst_taken - burst_before < 60) fail("record burst not taken around the handoff");
     if (burst_at_handoff != 1) fail($sformatf("%0d loss-of-lock records offered in the handoff_valid cycle", burst_at_handoff));
-    note($sformatf("loss-of-lock record offered in the handoff_valid cycle, %0s there", burst_taken_at_handoff ? "taken" : "held"));
+    if (burst_taken_at_handoff != 0) fail("loss-of-lock record taken in the handoff_valid cycle");
     wait_frame(frame_now() + 3);
     if (status !== 4'b0001) fail($sformatf("status %b after a burst at the handoff", status));
+
+    // a locked record taken just before handoff_valid. The demodulator then skips a frame, since the record describes the next one.
+    set_headers(1, 2, 6, 3);
+    lost_sends_unlocked = 1'b0;
+    first = frame_now() + 1;
+    window = coast_first_window(first);
+    fade(first, window);
+    wait_frame(window, 220);
+    earlier = handoffs;
+    burst_before = locked_at_fire;
+    burst_record = measurement_ahead(window + 1);
+    burst_locked = 1'b1;
+    while (handoffs == earlier && n_acc < header_at(window) + 600) @(core_tick);
+    burst_locked = 1'b0;
+    if (handoffs == earlier) fail("no handoff during the locked record burst");
+    if (locked_at_fire != burst_before + 1) fail("locked record at the handoff not taken");
+    relock_frame = window + 2;
+    wait_frame(window + 2, record_phase + 200);
+    lost_sends_unlocked = 1'b1;
+    if (status !== 4'b0001) fail($sformatf("status %b after a locked record at the handoff", status));
+    probe_state(400);
+    set_headers(1, 2, 6, 2);
 
     // no lock after a handoff
     relock_on_handoff = 1'b0;
