@@ -29,27 +29,26 @@ foreach inst [$block getInsts] {
   }
 }
 
-# core from the utilization target, about 3:2
-set utilization 0.51
-set aspect 1.5
+# core frozen with the RTL
+# 51% utilization of the frozen netlist (1,161,497 um2 of cells at scan size beside
+# 1,154,448 um2 of macros) at about 3:2; the final revision keeps this outline, so the
+# netlist's own area is only reported
+set core_width 2268.96
+set core_height 1512.00
 set site_width 0.48
 set row_height 3.78
-set core_area [expr {$macro_area + $cell_area / $utilization}]
-set core_width [expr {sqrt($core_area * $aspect)}]
+set utilization_limit 0.60
 
-# a macro row holds a capture and two energy macros with two gaps of at least 90 um,
-# and a site more for each gap because the macros are put on the site grid
+# a macro row holds a capture and two energy macros with two gaps of at least 90 um
 set gap 90.0
 set capture_width [expr {[[[ord::get_db] findMaster RM_IHPSG13_1P_256x32_c2_bm_bist] getWidth] / double($dbu)}]
 set energy_width [expr {[[[ord::get_db] findMaster RM_IHPSG13_2P_256x32_c2_bm_bist] getWidth] / double($dbu)}]
 set row_width [expr {$capture_width + 2 * $energy_width + 2 * ($gap + $site_width)}]
 if {$core_width < $row_width} {
-  set core_width $row_width
+  error "core [format %.0f $core_width] um is narrower than a macro row"
 }
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
-if {$core_width / $core_height > 1.6} {
-  error "core [format %.0f $core_width] x [format %.0f $core_height] um is too flat for the macro rows"
+if {$cell_area / ($core_width * $core_height - $macro_area) > $utilization_limit} {
+  error "cells fill more than [expr {int(100 * $utilization_limit)}]% of the frozen core"
 }
 
 # margins on the track pitches and the row height keep rows and tracks in step
