@@ -71,3 +71,12 @@ wires and ideal clocks.
      - 0
      - 1,284,312
      - 03_first_routing
+   * - first whole sign-off
+     - sign-off (GDS)
+     - +0.149
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 1,284,312
+     - 05_first_signoff

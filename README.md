@@ -16,27 +16,41 @@ about 56,000 cells and 14 SRAM macros.
 
 ## Targets and results
 
-Figures are from commit `HEAD` of this file's last change and the runs named
-in the last column; the run records are in `runs/`.
+Figures come from the whole sign-off run on the routed layout of commit
+`07a03a1` (recorded in `runs/signoff.csv` and `runs/05_first_signoff.rst`)
+unless the last column names another run; the run records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock at the slow corner, `func` | 7.30 ns, setup slack >= 0 | see the sign-off table below | |
+| setup slack, `core_clk` 7.30 ns, slow corner, both modes | >= 0 | +0.149 ns | sign-off |
+| hold slack, fast corner, both modes | >= 0 | +0.031 ns | sign-off |
 | throughput | 136.9 samples per us | 136.99 | bench `test=workload,seed=1` |
 | handoff latency | at most 112 cycles | 70 | bench `test=workload,seed=1` |
-| clock insertion delay | at most 3.0 ns | 2.42 ns | first routing |
-| macro clock lead over their registers | at least 0.7 ns | 0.80 ns | first routing |
-| utilization of the base | 51% at synthesis | 51.0% (54.9% placed) | first placement |
+| clock insertion delay, slow corner | at most 3.0 ns | 2.86 ns | project clock check |
+| macro clock lead over their registers | at least 0.7 ns | 1.00 ns | project clock check |
+| static IR drop per rail | 3% | see `runs/05_first_signoff.rst` | sign-off |
+| utilization of the base | 51% at synthesis | 51.0% (71.1% routed, with tree, repair and fill) | floorplan report |
 | band density after placement | below about 70% | 62.9% | first placement |
-| static IR drop per rail | 3% | see the sign-off table | |
-| cells | about 30,500 (estimate) | 55,825 | first synthesis |
+| DRC, LVS, antennas, routing | clean | clean | sign-off |
+| coverage, lines and branches | 90% | 99.0% and 98.5% | sign-off |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | sign-off |
+| cells | about 30,500 (estimate) | 55,930 synthesized | synthesis |
 
 ## Status
 
-The base revision is placed, routed and streamed to GDS from committed
-scripts, and is not signed off. Only `SIGNOFF PASS` from the sign-off command
-counts as sign-off, and every open item stands in `signoff/pending` with its
-figure. The final revision is not built yet.
+The base revision is routed, streamed to GDS and run through the whole
+sign-off from committed scripts. The first whole run passed every check but
+`record`, which needs `runs/signoff.csv`; the run that writes it is recorded
+in `runs/05_first_signoff.rst`. Only `SIGNOFF PASS` from the sign-off command
+counts as sign-off. Open items stand in `signoff/pending`, and the cell count
+(83% above the requirements' estimate) and the bin-count decision are
+explained in `runs/01_first_synthesis.rst`. The final revision (peak
+interpolation) is not built yet.
+
+The RTL is frozen at commit `0c29311`. Any later RTL change needs a reason
+from a report, a review or a failing test, given in its commit message. The
+outline is frozen with it: die 2,289.12 x 1,534.68 um, core 2,268.96 x
+1,512.00 um.
 
 The block is flat, so sign-off's timing of the block is its flat timing.
 
