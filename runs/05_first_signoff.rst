@@ -33,3 +33,23 @@ which compares the main figures with ``runs/signoff.csv``, and that file did
 not exist yet. The 120 compare points of the register-level check that rest
 on random cycles are the lanes' squarer registers, whose logic synthesis
 restructured. The next run writes ``runs/signoff.csv`` with ``--record``.
+
+Recorded run
+------------
+
+The second whole run, with ``--record``, wrote the main figures to
+``runs/signoff.csv`` and passed every check:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed       (ir_drop_pct 0.149, 1.79 mV)
+   PASS  gatesim      22 of 22 items passed
+   PASS  mutants      2 of 2 items passed
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS galium_acq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The static drop is small because the analysis is fed at 240 VDD and 210 VSS
+points, one at every crossing of a TopMetal1 stripe with an assumed TopMetal2
+strap of the chip. Power on the workload run is 41.3 mW. The layout has 53,723
+logic cells after synthesis and a routed utilization of 71.1% outside the
+macros.

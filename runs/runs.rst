@@ -80,3 +80,12 @@ wires and ideal clocks.
      - 0
      - 1,284,312
      - 05_first_signoff
+   * - recorded sign-off
+     - SIGNOFF PASS
+     - +0.149
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 1,284,312
+     - 05_first_signoff
