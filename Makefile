@@ -49,6 +49,17 @@ equiv-placed:
 early: $(BUILD)/3_3_detail_place.def
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/3_3_detail_place.def --out build/signoff/early
 
+# everything from a clean checkout to GDS, then the whole sign-off and the project's own checks
+signoff:
+	$(MAKE) model
+	$(MAKE) gds final-picture views
+	$(MAKE) check-placed
+	$(MAKE) check-floorplan
+	$(MAKE) check-clocks
+	$(MAKE) xcheck
+	$(MAKE) scan-check
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
+
 # what every landing runs
 ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/ci

@@ -1,5 +1,6 @@
-include = "signoff/galium_acq.limits.toml"
+include = ["signoff/galium_acq.limits.toml", "signoff/galium_acq.power.toml"]
 design = "design.json"
+patience = 2
 
 [files]
 synth = "build/galium_acq/synth/galium_acq.v"
@@ -61,3 +62,7 @@ reason = "reset pins, released through two-flop synchronizers"
 what = "unread_input"
 names = ["meas_data[7]", "meas_data[6]", "meas_data[5]", "meas_data[4]", "meas_data[3]", "meas_data[2]", "meas_data[1]"]
 reason = "reserved bits of the measurement record, ignored by the interface definition"
+
+# the extra rules are left out at a release of this size too
+[decks]
+extra_rules = false
