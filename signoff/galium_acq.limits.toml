@@ -88,3 +88,9 @@ min = 136.9
 [[goal]]
 figure = "bench_handoff_cycles"
 max = 112
+
+# outline from 51% utilization at the frozen RTL: die 2,289.12 x 1,534.68 um
+[[goal]]
+figure = "die_area_um2"
+min = 3512000
+max = 3514000
