@@ -1,7 +1,7 @@
 # scan shift through every chain of the last placed or routed layout
 SCAN_SIM ?= poppy sim
-SCAN_DIR ?= build/scan
-SCAN_LAYOUT_DIR ?= build/$(TOP)
+SCAN_DIR ?= build/scan/$(BUILD_NAME)
+SCAN_LAYOUT_DIR ?= build/$(BUILD_NAME)
 SCAN_DEF ?= $(lastword $(sort $(wildcard $(SCAN_LAYOUT_DIR)/[0-9]_*.def)))
 SCAN_CHAINS ?= $(SCAN_LAYOUT_DIR)/reports/3_2_scan_chains.rpt
 SCAN_TOP = galium_acq_scan_tb

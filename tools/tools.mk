@@ -1,4 +1,5 @@
 TOP ?= galium_acq
+BUILD_NAME ?= $(TOP)
 THREADS ?= 8
 RTL_FILES ?= $(or $(RTL),rtl/acq_pkg.sv $(filter-out rtl/acq_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 
@@ -17,7 +18,7 @@ SLOW_LIBS = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
 # synthesis
-SYNTH_DIR = build/$(TOP)/synth
+SYNTH_DIR = build/$(BUILD_NAME)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 FUNC_SDC = constraints/$(TOP).func.sdc
 
@@ -33,14 +34,14 @@ synth: $(SYNTH_NETLIST)
 
 # the same build with every module kept, for area by module
 synth-hierarchy: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
-	mkdir -p build/$(TOP)/synth_hierarchy
-	printf '%s\n' $(RTL_FILES) > build/$(TOP)/synth_hierarchy/files.f
-	$(SYNTH) top $(TOP) files build/$(TOP)/synth_hierarchy/files.f sdc $(FUNC_SDC) hierarchy kept \
-	  out build/$(TOP)/synth_hierarchy > build/$(TOP)/synth_hierarchy/synth.log 2>&1 \
-	  || { tail -40 build/$(TOP)/synth_hierarchy/synth.log; exit 1; }
+	mkdir -p build/$(BUILD_NAME)/synth_hierarchy
+	printf '%s\n' $(RTL_FILES) > build/$(BUILD_NAME)/synth_hierarchy/files.f
+	$(SYNTH) top $(TOP) files build/$(BUILD_NAME)/synth_hierarchy/files.f sdc $(FUNC_SDC) hierarchy kept \
+	  out build/$(BUILD_NAME)/synth_hierarchy > build/$(BUILD_NAME)/synth_hierarchy/synth.log 2>&1 \
+	  || { tail -40 build/$(BUILD_NAME)/synth_hierarchy/synth.log; exit 1; }
 
 # equivalence of a netlist with the RTL, by default the synthesized one
-EQUIV_DIR = build/$(TOP)/equiv
+EQUIV_DIR = build/$(BUILD_NAME)/equiv
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 
 equiv: $(EQUIV_NETLIST)

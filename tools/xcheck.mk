@@ -1,7 +1,7 @@
 # four-state run from reset, no control output may be unknown
 XCHECK_SIM ?= poppy sim
-XCHECK_DIR ?= build/xcheck
-XCHECK_RTL_DIR ?= rtl
+XCHECK_DIR ?= build/xcheck/$(BUILD_NAME)
+XCHECK_RTL_DIR ?= $(patsubst %/,%,$(dir $(firstword $(RTL_FILES))))
 XCHECK_TOP = galium_acq_xcheck_tb
 XCHECK_TB = tests/xcheck/$(XCHECK_TOP).sv
 XCHECK_RTL = $(XCHECK_RTL_DIR)/acq_pkg.sv $(filter-out $(XCHECK_RTL_DIR)/acq_pkg.sv,$(sort $(wildcard $(XCHECK_RTL_DIR)/*.sv)))
