@@ -1,31 +1,66 @@
 # galium_acq build and checks
 TOP := galium_acq
-BUILD := build/$(TOP)
 SIGNOFF := signoff
-CONFIG := signoff/$(TOP).toml
 JOBS ?= 8
 
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+# the base revision, or the final one, whose sources are the base's with eco/*.patch applied
+REVISION ?= base
+ifeq ($(REVISION),base)
+BUILD_NAME := galium_acq
+DESIGN_JSON := design.json
+else ifeq ($(REVISION),final)
+BUILD_NAME := galium_acq_final
+DESIGN_JSON := designs/galium_acq_final.json
+else
+$(error REVISION must be base or final)
+endif
+BUILD := build/$(BUILD_NAME)
+CONFIG := signoff/$(BUILD_NAME).toml
 
-.PHONY: all model bench ci signoff clean check-placed equiv-placed early
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+
+# final sources, rewritten only where their content changes
+FINAL_SRC := build/galium_acq_final/src
+.PHONY: final-src
+final-src:
+	scripts/apply_eco.sh $(FINAL_SRC)
+
+ifeq ($(REVISION),final)
+$(FINAL_SRC)/.applied: FORCE
+	scripts/apply_eco.sh $(FINAL_SRC)
+$(RTL): $(FINAL_SRC)/.applied ;
+endif
+
+.PHONY: all model bench ci signoff signoff-revision clean check-placed equiv-placed early
 
 all: model bench
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include flow/views.mk
 -include tools/xcheck.mk
 -include tools/scan.mk
+-include tools/latency.mk
+-include flow/utilization.mk
 
 # reference model on its own cases
-model: build/model/acq_model_run
-	for c in tests/cases/*.txt; do build/model/acq_model_run +verilator+quiet +case=$$c || exit 1; done
+SOURCE_ROOT := $(if $(filter final,$(REVISION)),$(FINAL_SRC),.)
+MODEL_DIR := build/model/$(BUILD_NAME)
+MODEL_SOURCES := $(SOURCE_ROOT)/model/acq_model_pkg.sv $(SOURCE_ROOT)/model/acq_model_run.sv
 
-build/model/acq_model_run: model/acq_model_pkg.sv model/acq_model_run.sv
-	verilator --binary --timing -j 2 --top-module acq_model_run -Mdir build/model -o acq_model_run $^
+model: $(MODEL_DIR)/acq_model_run
+	for c in $(SOURCE_ROOT)/tests/cases/*.txt; do $(MODEL_DIR)/acq_model_run +verilator+quiet +case=$$c || exit 1; done
+
+$(MODEL_DIR)/acq_model_run: $(MODEL_SOURCES)
+	verilator --binary --timing -j 2 --top-module acq_model_run -Mdir $(MODEL_DIR) -o acq_model_run $^
+
+ifeq ($(REVISION),final)
+$(MODEL_SOURCES): $(FINAL_SRC)/.applied ;
+endif
 
 # testbench on the RTL, as sign-off runs it
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench_$(BUILD_NAME)
 
 clean:
 	rm -rf build/*
@@ -47,10 +82,15 @@ equiv-placed:
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST)
 
 early: $(BUILD)/3_3_detail_place.def
-	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/3_3_detail_place.def --out build/signoff/early
+	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/3_3_detail_place.def --out build/signoff/early_$(BUILD_NAME)
 
-# everything from a clean checkout to GDS, then the whole sign-off and the project's own checks
+# everything from a clean checkout to GDS, the project's own checks and the whole sign-off,
+# the base first because the final is laid out on its floorplan
 signoff:
+	$(MAKE) REVISION=base signoff-revision
+	$(MAKE) REVISION=final signoff-revision
+
+signoff-revision:
 	$(MAKE) model
 	$(MAKE) gds final-picture views
 	$(MAKE) check-placed
@@ -58,11 +98,14 @@ signoff:
 	$(MAKE) check-clocks
 	$(MAKE) xcheck
 	$(MAKE) scan-check
+	$(MAKE) latency
+	$(MAKE) utilization
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
 
-# what every landing runs
+# what every landing runs: the base's bench with mutants and coverage and its flow through
+# placement, then the final's bench and its flow through placement on the base's floorplan
 ci:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/ci
+	$(SIGNOFF) run signoff/galium_acq.toml --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/ci_galium_acq
 	$(MAKE) model
 	$(MAKE) place
 	$(MAKE) check-placed
@@ -71,3 +114,12 @@ ci:
 	$(MAKE) early
 	$(MAKE) xcheck
 	$(MAKE) scan-check
+	$(MAKE) final-src
+	$(SIGNOFF) run signoff/galium_acq_final.toml --only lock,design,bench -j $(JOBS) --out build/signoff/ci_galium_acq_final
+	$(MAKE) REVISION=final model
+	$(MAKE) REVISION=final place
+	$(MAKE) REVISION=final check-placed
+	$(MAKE) REVISION=final check-floorplan
+	$(MAKE) REVISION=final equiv-placed
+	$(MAKE) REVISION=final early
+	$(MAKE) REVISION=final xcheck

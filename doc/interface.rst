@@ -221,10 +221,10 @@ the next handoff. A core reset clears it to zero.
      - signed DFT bin of the peak, -4 to +4 (two's complement, +4 is 4'b0100)
    * - 27:16
      - ``freq_fraction``
-     - fractional frequency correction, signed, zero in the base revision
+     - fraction of a bin added to ``peak_bin``, two's complement, lsb 2\ :sup:`-12` bin; zero in the base revision
    * - 15:4
      - ``timing_fraction``
-     - fractional timing correction, signed, zero in the base revision
+     - fraction of a sample added to the header start, two's complement, lsb 2\ :sup:`-12` sample; zero in the base revision
    * - 3:2
      - ``headers``
      - number of headers summed in the detecting search, minus one
@@ -232,8 +232,16 @@ the next handoff. A core reset clears it to zero.
      -
      - zero
 
-The detected header starts at sample index ``seed_sample`` - 64 - 382 +
-``peak_offset``. The handoff latency is counted from the cycle in which the
+The seed applies a fixed number of samples *d* after the last sample of the
+detecting window, 64 in the base revision and 88 in the final revision, which
+needs the extra time for its neighbour reads and quotients. The detected
+header starts at sample index
+
+   ``seed_sample`` - *d* - 382 + ``peak_offset`` + ``timing_fraction`` / 4096
+
+and the frequency of the detection is ``peak_bin`` + ``freq_fraction`` / 4096
+bins of 1/128 turn per sample. The specification gives the fractions and
+their edge cases. The handoff latency is counted from the cycle in which the
 last sample of the detecting window is presented at the pins to the cycle in
 which ``handoff_valid`` is high. It is at most 112 cycles when samples arrive
 in every cycle. The replay starts in the cycle after ``handoff_valid``.
@@ -443,7 +451,7 @@ follows.
      - Outcome
    * - read port of an energy memory
      - lane prefetch during a window, neighbour reads of the final revision after it, ring read
-     - served in that order; a ring read while a window is open fails at once, and a ring read during the neighbour reads waits for them
+     - served in that order; a ring read while a window is open fails at once, and a ring read during the neighbour reads waits for them and is then answered with the word
    * - energy memory word
      - lane read and lane write within a window
      - never meet, because offsets advance by one per scored sample and the read is one offset ahead
@@ -475,7 +483,7 @@ handshake fall in both domains.
    * - Event
      - Effect
    * - core reset
-     - engine to idle, predictor state, snapshot count and settings to their reset values, status low, ``meas_ready``, ``replay_tvalid`` and ``handoff_valid`` low, samples ignored; a replay ends without ``replay_tlast``; a ring access in flight or arriving answers failed
+     - engine to idle, predictor state, snapshot count and settings to their reset values, status low, ``meas_ready``, ``replay_tvalid`` and ``handoff_valid`` low, samples ignored; a replay ends without ``replay_tlast``; a ring access in flight or arriving answers failed; in the final revision an interpolation in progress stops and no handoff follows
    * - ring reset
      - ring node to its reset state, ``ring_out_valid`` low, frames ignored; a core access pending for the ring is dropped when the core sees the request fall, with no second effect
    * - end of core reset

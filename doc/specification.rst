@@ -335,6 +335,95 @@ update, coast entry, predict, handoff and finish) is a sequence of
 micro-operations. The handoff sequence only multiplies and adds, because the
 gains are ready, and it issues the seed well before the seed sample arrives.
 
+Peak interpolation (final revision)
+-----------------------------------
+
+The final revision refines the detected peak to a fraction of a bin and of
+an offset before the handoff, and the base revision leaves both fractions at
+zero. After a detection in physical bin *b* at offset *o*, with the peak's
+summed energy *E*\ :sub:`0`, the block reads four neighbour words from the
+energy memories:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read
+     - Memory
+     - Address
+     - Use
+   * - 1
+     - bin (*b* - 1) mod 8
+     - *o*
+     - lower frequency neighbour
+   * - 2
+     - bin (*b* + 1) mod 8
+     - *o*
+     - upper frequency neighbour
+   * - 3
+     - bin *b*
+     - *o* - 1
+     - earlier timing neighbour
+   * - 4
+     - bin *b*
+     - *o* + 1
+     - later timing neighbour
+
+The reads go through port B of each memory in consecutive cycles, after the
+window has closed, and the words are those left by the search. The bins wrap
+at eight, so bin 7 lies beside bin 0, and bin 4 has the physical neighbours 3
+and 5 whichever sign the peak logic gives it. With fewer than eight bins an
+edge bin would get a zero frequency fraction, which does not arise at eight.
+
+For a peak *E*\ :sub:`0` with neighbours *E*\ :sub:`-` and *E*\ :sub:`+`,
+
+   *D* = 2 *E*\ :sub:`0` - *E*\ :sub:`-` - *E*\ :sub:`+`,
+   *N* = *E*\ :sub:`+` - *E*\ :sub:`-`
+
+and the fraction is the vertex of the parabola through the three points,
+*N* / (2 *D*), as a 12-bit two's complement value with an lsb of 2\ :sup:`-12`
+bin or offset. Positive values move the peak towards the higher bin or the
+later offset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Fraction
+   * - *D* = 0, or *N* = 0
+     - 0
+   * - *D* < 0, or \|\ *N*\ \| >= *D*
+     - 2,047 if *N* > 0, -2,048 if *N* < 0
+   * - otherwise
+     - floor(\|\ *N*\ \| 2\ :sup:`11` / *D*) with the sign of *N*
+
+At a true peak *E*\ :sub:`0` is at least as large as both neighbours, so
+\|\ *N*\ \| <= *D* and the fraction lies within plus or minus one half. A tie
+with the upper neighbour gives exactly +1/2, which saturates at 2,047. A burst
+confined to one segment gives equal energies in bins 7, 0 and 1, and so a zero
+denominator and a zero fraction.
+
+The timing fraction is zero when *o* is 0 or 255, and when *o* is at or below
+the lowest offset written in the last header. A window that is armed late
+never scores its first offsets, which keep the sums of the previous search,
+so a neighbour there must not be used. Each lane records that lowest offset
+at the first write of the last header.
+
+The two quotients are formed side by side in two serial dividers of one bit
+per cycle. The fractions correct the measurement of the handoff:
+
+   *e*\ :sub:`f` = (*b*\ :sub:`s` << 25) + (*f*\ :sub:`f` << 13),
+   *e*\ :sub:`t` = ((*c* - 128 + *o*) << 8) + (*f*\ :sub:`t` >>> 4) - *x*\ :sub:`t`
+
+with the signed bin *b*\ :sub:`s`, the frequency fraction *f*\ :sub:`f` and
+the timing fraction *f*\ :sub:`t`, each sign-extended to 32 bits. The rest of
+the correction is the base revision's.
+
+Port B of an energy memory serves the lane's prefetch while a window is open,
+then the neighbour reads, then a register read over the ring. A ring read
+that arrives during the neighbour reads waits for them and is then answered
+normally. One that was accepted in the cycle before the interpolation starts
+finishes first, because the reads begin one cycle after the port is held.
+
 Capture and replay
 ------------------
 
