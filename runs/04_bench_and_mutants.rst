@@ -56,5 +56,27 @@ can catch them. These arguments were not proved by a tool.
      - lane 4 keeps a running maximum on every header, not only the last
      - the maximum is cleared at every arm and the last header is always armed, so the final maximum is the same
 
-The quiet-window guard of survivor 9 (the peak must lie between 1 and 0x800)
-has not been seen to fail.
+Mutant 9 inverts bit 11 of the threshold register ``pair_threshold`` in the
+peak logic. In a copy of the RTL with that bit inverted where the register
+is read, ``test=energy,seed=4`` failed in its quiet window, where the
+threshold of 0x800 becomes 0 and the quiet peak of 0x46A detects:
+
+.. code-block:: text
+
+   [2650447.5 ns] check failed: handoff 40d6fc020803688601394e0e20000000 with none expected
+   [2650454.8 ns] check failed: status went to 0001, model at 0010 next 0010
+   BENCH FAIL: 10 checks failed in energy
+
+The same bit inverted in the threshold copy of the control logic failed with
+the same first line, and the unchanged copy passed with ``quiet window peak
+0000046a against a threshold of 800``. The bench's own guard on that step,
+which holds the quiet peak between 1 and 0x800 so that only bit 11 decides
+the detection, checks the stimulus and not the design. It failed as it
+should in a copy whose quiet window kept the normal noise level:
+
+.. code-block:: text
+
+   [2650535.1 ns] check failed: quiet window left a peak of 00006255, outside 1 to 800
+
+Sign-off's mutant lists of the later runs give mutant 9 as caught by
+``test=energy,seed=4``.
