@@ -1,4 +1,4 @@
-LAYOUT_DIR = build/$(TOP)
+LAYOUT_DIR = build/$(BUILD_NAME)
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= $(FUNC_SDC)
 OPENROAD ?= openroad
@@ -35,11 +35,44 @@ endef
 
 timed = flow/timing.tcl $(LAYOUT_SDC)
 
+# the base's floorplan, on which the final revision is laid out
+BASE_FLOORPLAN = build/galium_acq/2_5_pdn.odb
+BASE_FLOORPLAN_DEF = build/galium_acq/2_5_pdn.def
+
+ifeq ($(REVISION),final)
+# the final netlist in the base's outline, rows, macros, pins and grid
+# the router holds one design a session, so the base's database is read in a session of its own and
+# handed to the stages as a Tcl record; the DEF with the grid must match the base's, or the stage fails
+$(LAYOUT_DIR)/base_floorplan.tcl: $(call stamps,flow/final/read_base.tcl $(BASE_FLOORPLAN))
+	@mkdir -p $(LAYOUT_DIR)/logs
+	$(layout_env) BASE_DB=$(BASE_FLOORPLAN) $(PNR) -exit flow/final/read_base.tcl > $(LAYOUT_DIR)/logs/read_base.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/read_base.log; exit 1; }
+
+define final_stage
+$(LAYOUT_DIR)/$(1).odb: $(call stamps,flow/final/$(1).tcl flow/setup.tcl $(BASE_FLOORPLAN) $(LAYOUT_DIR)/base_floorplan.tcl $(2))
+	@mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
+	$(layout_env) $(PNR) -exit flow/final/$(1).tcl > $(LAYOUT_DIR)/logs/$(1).log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/$(1).log; exit 1; }
+endef
+
+$(eval $(call final_stage,2_1_floorplan,$(LAYOUT_NETLIST)))
+$(eval $(call stage,2_2_scan_swap,$(LAYOUT_DIR)/2_1_floorplan.odb))
+$(eval $(call final_stage,2_3_macro_place,$(LAYOUT_DIR)/2_2_scan_swap.odb))
+$(eval $(call final_stage,2_4_pin_place,$(LAYOUT_DIR)/2_3_macro_place.odb))
+
+$(LAYOUT_DIR)/2_5_pdn.odb: $(call stamps,flow/final/2_5_pdn.tcl flow/setup.tcl $(BASE_FLOORPLAN) $(LAYOUT_DIR)/base_floorplan.tcl \
+  $(LAYOUT_DIR)/2_4_pin_place.odb $(BASE_FLOORPLAN_DEF) scripts/compare_floorplan.py)
+	@mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
+	$(layout_env) $(PNR) -exit flow/final/2_5_pdn.tcl > $(LAYOUT_DIR)/logs/2_5_pdn.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/2_5_pdn.log; exit 1; }
+	python3 scripts/compare_floorplan.py $(BASE_FLOORPLAN_DEF) $(LAYOUT_DIR)/2_5_pdn.def || { rm -f $@; exit 1; }
+else
 $(eval $(call stage,2_1_floorplan,$(LAYOUT_NETLIST)))
 $(eval $(call stage,2_2_scan_swap,$(LAYOUT_DIR)/2_1_floorplan.odb))
 $(eval $(call stage,2_3_macro_place,$(LAYOUT_DIR)/2_2_scan_swap.odb))
 $(eval $(call stage,2_4_pin_place,$(LAYOUT_DIR)/2_3_macro_place.odb))
 $(eval $(call stage,2_5_pdn,$(LAYOUT_DIR)/2_4_pin_place.odb))
+endif
 $(eval $(call stage,3_1_global_place,$(LAYOUT_DIR)/2_5_pdn.odb $(timed)))
 $(eval $(call stage,3_2_scan_stitch,$(LAYOUT_DIR)/3_1_global_place.odb))
 $(eval $(call stage,3_3_detail_place,$(LAYOUT_DIR)/3_2_scan_stitch.odb $(timed)))
@@ -60,6 +93,10 @@ layout_stages = 2_1_floorplan 2_2_scan_swap 2_3_macro_place 2_4_pin_place 2_5_pd
 layout_inputs = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(wildcard flow/*.tcl flow/*.py scripts/*.tcl) \
   $(foreach stage,$(layout_stages),$(LAYOUT_DIR)/$(stage).odb) \
   $(LAYOUT_DIR)/3_3_detail_place.def $(LAYOUT_DIR)/6_final.def
+ifeq ($(REVISION),final)
+layout_inputs += $(wildcard flow/final/*.tcl) scripts/compare_floorplan.py \
+  $(BASE_FLOORPLAN) $(BASE_FLOORPLAN_DEF) $(LAYOUT_DIR)/base_floorplan.tcl
+endif
 $(foreach file,$(sort $(layout_inputs)),$(eval $(call stamp_rule,$(file))))
 
 # the detailed placement's own DEF
@@ -90,6 +127,11 @@ check-floorplan: $(CHECK_DEF)
 	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) CHECK_DEF=$(CHECK_DEF) \
 	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 FORCE:
+
+# outline, rows, macros, pins and grid of a DEF against the base's floorplan
+.PHONY: compare-floorplan
+compare-floorplan: $(CHECK_DEF)
+	python3 scripts/compare_floorplan.py $(BASE_FLOORPLAN_DEF) $(CHECK_DEF)
 
 # final database, DEF, netlist, constraints and parasitics
 $(LAYOUT_DIR)/6_final.odb: $(call stamps,flow/6_final.tcl flow/setup.tcl $(tree_timed) $(LAYOUT_DIR)/5_4_fill.odb)
@@ -134,32 +176,6 @@ check-clocks: $(CLOCKS_DEF) $(CLOCKS_SPEF)
 	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) FUNC_SDC=$(LAYOUT_SDC) \
 	  CHECK_DEF=$(CLOCKS_DEF) CHECK_SPEF=$(CLOCKS_SPEF) CHECK_REPORT=$(LAYOUT_DIR)/reports/clocks.rpt \
 	  $(PNR) -exit scripts/check_clocks.tcl
-
-# hand-off views
-VIEWS_DIR = $(LAYOUT_DIR)/views
-view_corners = slow fast typ
-views_env = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) RESULTS_DIR=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_DIR)
-
-$(VIEWS_DIR)/galium_acq.model.sdc: $(LAYOUT_SDC)
-	@mkdir -p $(@D)
-	sed '/set_driving_cell/d' $< > $@
-
-$(VIEWS_DIR)/galium_acq.lef: $(LAYOUT_DIR)/6_final.odb flow/views_abstract.tcl
-	@mkdir -p $(@D)
-	$(views_env) $(PNR) -exit flow/views_abstract.tcl > $(LAYOUT_DIR)/logs/views_lef.log 2>&1 \
-	  || { tail -20 $(LAYOUT_DIR)/logs/views_lef.log; exit 1; }
-
-$(VIEWS_DIR)/galium_acq_%.lib: $(LAYOUT_DIR)/6_final.odb $(VIEWS_DIR)/galium_acq.model.sdc flow/views_liberty.tcl
-	$(views_env) VIEW_CORNER=$* $(PNR) -exit flow/views_liberty.tcl > $(LAYOUT_DIR)/logs/views_$*.log 2>&1 \
-	  || { tail -20 $(LAYOUT_DIR)/logs/views_$*.log; exit 1; }
-
-$(VIEWS_DIR)/galium_acq.%: $(LAYOUT_DIR)/6_final.%
-	@mkdir -p $(@D)
-	cp $< $@
-
-.PHONY: views
-views: $(foreach view,lef gds v spef sdc,$(VIEWS_DIR)/galium_acq.$(view)) \
-  $(foreach corner,$(view_corners),$(VIEWS_DIR)/galium_acq_$(corner).lib)
 
 # IR feed points where the chip's TopMetal2 straps cross the block's TopMetal1 stripes
 POWER_TOML = signoff/$(TOP).power.toml
