@@ -1,16 +1,22 @@
 Galium-ACQ integration
 ======================
 
-Galium-ACQ is delivered as a hard block with its own supply grid and pins on
-its die edge. The neighbours build against the outline, the pin positions and
-the timing views below. The pin positions and the outline are the same in the
-base and the final revision.
+Galium-ACQ is delivered as a hard block with its own supply grid and its pins
+on the die edge. It ships in two revisions, the base and the final, which
+share the outline, the pins and the supply stripes, so the chip and the
+neighbouring blocks are built once against the base and take the final
+without change. This manual gives what the chip needs to place, supply,
+clock, constrain and test the block. Figures are of the base revision unless
+a table has a column for the final one, and each names the run that gave it.
 
 Outline and pins
 ----------------
 
 The die is 2,289.12 x 1,534.68 um and the core 2,268.96 x 1,512.00 um,
-offset by 10.08 um in x and 11.34 um in y. Pins sit on the die edge.
+offset by 10.08 um in x and 11.34 um in y. The 307 signal pins sit on the
+west, north and east edges, and none on the south edge. Pins on Metal3 are
+0.72 um deep and 0.20 um wide, and pins on Metal2 are 0.20 um wide and
+0.72 um deep.
 
 .. list-table::
    :header-rows: 1
@@ -22,105 +28,426 @@ offset by 10.08 um in x and 11.34 um in y. Pins sit on the die edge.
    * - ``sample_i``, ``sample_q``, ``sample_valid``, ``meas_data``, ``meas_valid``, ``meas_ready``
      - west
      - Metal3
-     - along the central band, between the macro rows N2 and S2
-   * - ``replay_*``, ``status``, ``handoff_valid``, ``handoff_data``
+     - 358.7 to 1,176.0 um, along the central band between the macro rows N2 and S2
+   * - ``handoff_data``, ``handoff_valid``, ``status``, ``replay_*``
      - east
      - Metal3
-     - along the band, above and below the snapshot memories
+     - 357.0 to 1,177.7 um, above and below the snapshot memories
    * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - north
      - Metal2
-     - over the west gap of the north macro row
+     - 442.6 to 634.1 um, over the west gap of the north macro row
    * - ``core_clk``, ``ring_clk``, ``core_rst_n``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
      - north
      - Metal2
-     - over the east gap of the north macro row
+     - 1,367.5 to 1,561.4 um, over the east gap of the north macro row
 
-The exact pin shapes are in the LEF abstract of the hand-off views, written
-from the final database.
+Pin placement
+~~~~~~~~~~~~~
 
-Clocks and port budgets
------------------------
+The table below gives the centre of every signal pin. It is generated from
+the routed DEF of the base revision by ``make pin-table`` and holds for both
+revisions, because the final revision is laid out in the base's floorplan
+with every pin where the base put it. ``make REVISION=final check-pins``
+compares the final revision's abstract with the base's, pin by pin (name,
+direction, use, layer and every shape) and the outline, and fails on any
+difference.
 
-``core_clk`` runs at 137 MHz (7.30 ns) and ``ring_clk`` at 25 MHz. The two are
-asynchronous. In scan shift both run at 25 MHz. Port budgets count from the
-mean clock arrival at the block's registers, which is 2.08 ns after the clock
-pin at the slow corner, so the chip's clock must arrive that much earlier at
-the block's clock pin than at the neighbours' registers, or the budgets must
-be read against the block's Liberty view.
+.. include:: pins.rst
+
+Supplies
+--------
+
+The block has one supply, VDD and VSS at 1.2 V nominal (1.08 V at the slow
+corner and 1.32 V at the fast one). Its supply pins are vertical TopMetal1
+stripes of 2.2 um, 30 for each net, from y = 11.12 um to 1,523.56 um. The
+stripes of one net are 75.6 um apart and the two nets alternate, so a VDD
+stripe and a VSS stripe are 37.8 um apart. The first VSS stripe is centred
+at x = 23.68 um and the first VDD stripe at x = 61.48 um. The stripes join
+the block's Metal5 and Metal1 grid through via stacks. TopMetal2 carries no
+shape of the block and is free for the chip.
+
+The chip must bring its supply in on TopMetal2. The block's static IR drop
+analysis assumes horizontal TopMetal2 straps across the whole block every
+100 um, VDD and VSS alternating, with the first VDD strap 50 um above the
+die's lower edge. The VDD straps are then at y = 50, 250, ..., 1,450 um and
+the VSS straps at y = 150, 350, ..., 1,350 um, and every strap is joined by
+TopVia2 to each TopMetal1 stripe of its own net that it crosses. That gives
+240 VDD and 210 VSS feed points, the only places at which the analysis feeds
+the grid. A chip grid with straps at the same pitch or closer, on the same
+nets, meets the assumption. If the straps end up elsewhere, ``make
+power-sources`` recomputes the feed points from the routed DEF and the IR
+analysis of sign-off must be repeated.
+
+The requirements give the block 3% static drop on each rail, counted from
+the TopMetal2 straps taken as ideal. The sign-off run of the base revision
+found, at 41.3 mW on the workload test at the typical corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst static drop
+     - Limit
+   * - VDD
+     - 1.79 mV (0.149%)
+     - 3%
+   * - VSS
+     - 1.07 mV (0.089%)
+     - 3%
+
+The chip's own drop from its supply pads to the straps over the block adds
+to these figures at every cell of the block, and must be budgeted by the
+chip.
+
+Clocks
+------
+
+``core_clk`` runs at 137 MHz (7.30 ns) and ``ring_clk`` at 25 MHz (40 ns).
+The two are asynchronous. Every crossing between them ends on a two-flop
+synchronizer or on held data that a synchronized handshake qualifies, so the
+chip needs no phase or frequency relation between them. In scan shift both
+run at 25 MHz. There are no generated clocks, and both clock pins sit on the
+north edge (``core_clk`` at x = 1,376.64 um and ``ring_clk`` at
+x = 1,385.76 um, Metal2).
+
+Port budgets count from the mean clock arrival at the block's registers. To
+balance the block with its neighbours, the chip's clock must reach the
+block's clock pin earlier than the neighbours' registers by the mean
+insertion delay below. The timing views carry the earliest and the latest of
+these delays as their clock-tree arcs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Base, registers min / mean / max (ns)
+     - Base, macro clock pins (ns)
+     - Final, registers min / mean / max (ns)
+   * - ``core_clk``
+     - slow
+     - 2.290 / 2.420 / 2.730
+     - 1.277 to 1.392
+     -
+   * - ``core_clk``
+     - typical
+     - 1.472 / 1.546 / 1.699
+     - 0.824 to 0.902
+     -
+   * - ``core_clk``
+     - fast
+     - 1.010 / 1.062 / 1.162
+     - 0.571 to 0.627
+     -
+   * - ``ring_clk``
+     - slow
+     - 0.433 / 0.442 / 0.447
+     -
+     -
+   * - ``ring_clk``
+     - typical
+     - 0.292 / 0.298 / 0.302
+     -
+     -
+   * - ``ring_clk``
+     - fast
+     - 0.213 / 0.220 / 0.225
+     -
+     -
+
+The delays were measured by ``make views`` on the routed database, at the
+kit's slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
+corners with the parasitics of the views, from an ideal edge at the clock
+pin and without derates. The macros are clocked about 1 ns ahead of the
+registers' mean on purpose, to cover their input hold. The final revision's column
+is filled from its own ``make REVISION=final views`` run. Sign-off's mean
+arrival, which counts an ``sg13g2_buf_4`` driving the clock pin, is about
+0.08 ns later for both clocks (2.50 ns for ``core_clk`` and 0.53 ns for
+``ring_clk`` at the slow corner).
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are low active. Each is asserted
+asynchronously and released inside the block through a two-stage
+synchronizer in its own clock domain, so the chip needs no synchronizer of
+its own and no timing relation to the clocks. Each reset must be held low
+for at least four ``ring_clk`` cycles (160 ns), which lets the other
+domain's synchronizer see the core-in-reset flag and lets a pending
+handshake fall in both domains. Each reset clears only its own domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Effect
+   * - ``core_rst_n`` low
+     - The engine goes to idle, and the predictor state, snapshot count and settings take their reset values. ``status``, ``meas_ready``, ``replay_tvalid`` and ``handoff_valid`` are low and samples are ignored. A replay ends without ``replay_tlast``, and a ring access in flight or arriving answers failed.
+   * - ``ring_rst_n`` low
+     - The ring node goes to its reset state, ``ring_out_valid`` is low and frames are ignored. A core access pending for the ring is dropped when the core sees the request fall, with no second effect.
+   * - ``core_rst_n`` released
+     - ``meas_ready`` can be high from the third rising edge of ``core_clk`` after the release. The first sample taken after the release has index 0.
+   * - ``ring_rst_n`` released
+     - The ring node takes bytes from the third rising edge of ``ring_clk``, once it has seen ``ring_in_valid`` low.
+
+A write answered with the failed status because of a core reset may still
+have been done. Writes are idempotent, so the ring controller simply repeats
+it. In test mode both synchronizers are bypassed and each reset pin clears
+its whole domain directly.
+
+Constraints and port budgets
+----------------------------
+
+The block is signed off in two modes. The constraints of each mode are
+delivered as written by the layout on the routed database, with every port
+delay tied to a register clock pin near the mean arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - ``func``
+     - ``shift``
+   * - ``test_mode``, ``scan_en``
+     - 0, 0
+     - 1, 1
+   * - ``core_clk`` period
+     - 7.30 ns
+     - 40 ns
+   * - ``ring_clk`` period
+     - 40 ns
+     - 40 ns
+   * - clock uncertainty, setup and hold
+     - 0.22 ns, 0.05 ns
+     - 0.22 ns, 0.05 ns
+   * - on-chip variation
+     - 5% on cells and nets, early and late
+     - 5% on cells and nets, early and late
+   * - reset pins to the registers
+     - at most 7.30 ns, no hold check
+     - at most 18.0 ns, no hold check
+   * - crossings between the clocks
+     - at most 7.30 ns, no hold check
+     - at most 40 ns, no hold check
+
+The port budgets of the functional mode are listed below, as set in the
+constraints and held by the sign-off limits. An input delay is the time
+after the block's clock edge at which data reaches the pin, so the
+neighbour's clock-to-output and wire must fit within the maximum, and its
+shortest path, counted from the same edge, must not be shorter than the
+minimum. An output delay is the part of the cycle that the neighbour keeps
+for its wire, logic and setup, so the block presents its data no later than
+the period less the maximum, and the neighbour's hold requirement must not
+exceed the minimum. Every budget assumes an ``sg13g2_buf_4`` driving each
+input and 25 fF on each output.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
+     - Pins
      - Clock
-     - Input delay
-     - Output delay
+     - Input delay, max / min (ns)
+     - Output delay, max / min (ns)
    * - samples
+     - ``sample_i``, ``sample_q``, ``sample_valid``
      - ``core_clk``
-     - 3.3 ns
+     - 3.30 / 0.0
      -
    * - measurement records
+     - ``meas_data``, ``meas_valid``, ``meas_ready``
      - ``core_clk``
-     - 2.9 ns
-     - 3.65 ns (``meas_ready``)
-   * - replay
+     - 2.90 / 0.0
+     - 3.65 / 0.0 (``meas_ready``)
+   * - replay stream
+     - ``replay_tdata``, ``replay_tvalid``, ``replay_tlast``, ``replay_tready``
      - ``core_clk``
-     - 3.65 ns (``replay_tready``)
-     - 3.65 ns
+     - 3.65 / 0.0 (``replay_tready``)
+     - 3.65 / 0.0
    * - handoff record
+     - ``handoff_data``, ``handoff_valid``
      - ``core_clk``
      -
-     - 3.65 ns
+     - 3.65 / 0.0
    * - status
+     - ``status``
      - ``core_clk``
      -
-     - 4.0 ns
+     - 4.00 / 0.0
    * - register ring
+     - ``ring_in_*``, ``ring_out_*``
      - ``ring_clk``
-     - 18 ns
-     - 18 ns
-   * - scan, in shift
-     - both
-     - 18 ns
-     - 18 ns
+     - 18.0 / 0.0
+     - 18.0 / 0.0
+   * - test, chains 0 to 6
+     - ``test_mode``, ``scan_en``, ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``core_clk``
+     - 3.65 / 0.0
+     - 3.65 / 0.0
+   * - test, chain 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``ring_clk``
+     - 3.65 / 0.0
+     - 3.65 / 0.0
 
-Budgets assume ``sg13g2_buf_4`` driving every input and 25 fF on every
-output. The clock insertion delay inside the block is at most 3.0 ns, so the
-block balances with the demodulator blocks on both sides.
+In the shift mode every data pin has 18.0 ns of input and output delay
+(minimum 0.0 ns) against its own clock at 40 ns. ``replay_tready`` is the
+only input that drives logic before its first register, as AXI4-Stream
+expects, and every output is driven straight from a flip-flop.
 
-Resets and test
----------------
+Test
+----
 
-Both resets are asynchronous, low active, and at least 160 ns long. They are
-released inside the block through two-stage synchronizers, so the chip needs
-no synchronizer of its own. ``test_mode`` must be static. In scan shift
-(``test_mode`` and ``scan_en`` high) the resets act directly on every
-register and must be held high. The eight chains are listed in the scan
-report of the hand-off; chains 0 to 6 shift in ``core_clk`` and chain 7 in
-``ring_clk``.
+The block has full scan with eight chains and no compression. ``test_mode``
+must be static. In the functional mode both ``test_mode`` and ``scan_en``
+are held low. With ``test_mode`` high the reset synchronizers are bypassed
+from their pins, and with ``scan_en`` high every clock gate is open and every
+scan flop takes its scan data. Both reset pins must be held high while the
+chains shift.
 
-Power
------
+.. list-table::
+   :header-rows: 1
 
-The block's supply pins are its vertical TopMetal1 stripes (2.2 um at a
-pitch of 75.6 um), VDD and VSS alternating. TopMetal2 is free for the chip.
-Until chip integration says otherwise, the chip's TopMetal2 straps are
-assumed to cross the block every 100 um, alternating VDD and VSS, with a via
-to every TopMetal1 stripe of the same net under them. The block's static IR
-drop analysis is fed only at those crossings.
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+     - Timing
+   * - functional
+     - 0
+     - 0
+     - 7.30 ns and 40 ns
+     - signed off (``func``)
+   * - scan shift
+     - 1
+     - 1
+     - 40 ns each
+     - signed off (``shift``)
+   * - scan capture
+     - 1
+     - 0
+     - test clocks
+     - no constraints of its own
 
-The requirements allow 3% static drop on each rail. That is the block's whole
-share when the chip's TopMetal2 straps are taken as ideal. The chip's own drop
-from its supply pads to the straps over the block adds to the block's, so
-chip integration must hold its part below 3% less the block's measured drop
-on each rail.
+Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. No chain mixes the
+clocks, and none ends on the first stage of a synchronizer. The lengths are
+those that scan stitching reported for the base revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Length (flip-flops)
+   * - 0
+     - ``core_clk``
+     - 1,646
+   * - 1 to 6
+     - ``core_clk``
+     - 1,647 each
+   * - 7
+     - ``ring_clk``
+     - 125
+
+The chains hold all 11,653 flip-flops. The longest takes 1,647 shift cycles,
+65.9 us at 25 MHz.
+
+Memory test
+~~~~~~~~~~~
+
+The block contains 14 SRAM macros: eight RM_IHPSG13_2P_256x32_c2_bm_bist
+(energy), four RM_IHPSG13_1P_256x32_c2_bm_bist (capture) and two
+RM_IHPSG13_1P_256x64_c2_bm_bist (snapshot). Their BIST inputs are tied off
+(``A_BIST_EN``, ``B_BIST_EN`` and every other BIST input low), the bit masks
+are tied to ones, and ``A_DLY`` and ``B_DLY`` are tied to 1 as the datasheet
+requires. No BIST port of a macro reaches a pin, so a chip-level memory BIST
+controller cannot test them. The registers at the macro pins are scanned, so
+scan covers the logic up to the macros but not the arrays. The arrays can be
+exercised only through the block's own function. The energy memories can be
+read through the register ring (``ENERGY``, addresses 0x1000 to 0x17FF, as
+left by the last search), the capture memories come back through the replay
+stream after a handoff, and the snapshot memories are read only by the
+predictor's restore.
 
 Hand-off views
 --------------
 
-``make views`` writes, from the final database, the GDS, a LEF abstract,
-Liberty timing views for the slow, typical and fast corners, the netlist,
-SPEF and the SDC. Each Liberty view is written in a session with one corner
-loaded, from constraints without the slow library's driving cells, because
-several corners in one session give every view the slow clock-to-output.
+``make views`` writes the views of the base revision into its views folder,
+and ``make REVISION=final views`` those of the final revision into its own,
+all from the routed database. ``make check-views`` reads every view back in
+OpenROAD and times the netlist with each mode's constraints and parasitics
+at every corner. On the base revision its worst slacks agreed with
+sign-off's within 4 ps in both modes and at every corner (setup 0.149 ns at
+the slow corner and hold 0.031 ns at the fast corner in ``func``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Content
+   * - layout
+     - ``galium_acq.gds``
+     - the GDS of the routed layout, as signed off
+   * - abstract
+     - ``galium_acq.lef``
+     - outline, signal pins where the DEF puts them, the TopMetal1 stripes as VDD and VSS pins, obstructions on Metal1 to Metal5 and TopMetal1
+   * - netlist
+     - ``galium_acq.v``
+     - routed netlist without fill cells
+   * - parasitics
+     - ``galium_acq_slow.spef``, ``galium_acq_typ.spef``, ``galium_acq_fast.spef``
+     - maximum, nominal and minimum RC
+   * - timing
+     - ``galium_acq_MODE_CORNER.lib``
+     - one library for each mode (``func``, ``shift``) and corner (``slow``, ``typ``, ``fast``), each with the cell ``galium_acq``
+   * - constraints
+     - ``galium_acq.func.sdc``, ``galium_acq.shift.sdc``
+     - each mode as the layout wrote it
+
+The abstract obstructs the whole die on Metal1 to Metal5 and on TopMetal1,
+except that each TopMetal1 stripe is left free with 1.64 um (one spacing) of
+clearance all round, so that the chip's TopVia2 can land on it. TopMetal2 is
+not obstructed.
+
+The parasitics are extracted by OpenROAD from the routed DEF with the kit's
+pattern rules and via resistances, exactly as sign-off extracts them. The
+slow corner scales the capacitance by 1.12 and the fast corner by 0.88
+through the unit in the header, and the resistance stays nominal. The kit's
+separate minimum and maximum rule files are not used, because on this layout
+they give nearly three times the capacitance of its pattern rules.
+
+Each timing view is written in a session of its own with one corner
+loaded, on that corner's parasitics, from the mode's constraints without the
+input driving cells. Several corners in one session would give the fast view
+the slow corner's clock-to-output, and a driving cell would count into every
+arc. The setup, hold and clock-to-output arcs and the minimum period carry
+the block's 5% derates, so the chip should not derate the block's cell
+again. The clock-tree arcs are nominal. The two modes' views differ where
+their constraints differ (periods, reset bounds and crossings). The scan
+flip-flops' data checks carry no mode condition in the kit's library, so
+both views hold the functional and the scan data checks. All three SRAM
+masters have slow, typical and fast views, so no figure here rests on a
+typical-only or abstract SRAM model. At the fast corner the SRAM views are
+those at -55 C beside the standard cells at -40 C, as at sign-off.
+
+Known limitations and open items
+--------------------------------
+
+- The final revision's insertion delays, views and pin comparison come from
+  its own run, once its layout is routed.
+- Scan capture (``test_mode`` high, ``scan_en`` low) has no constraint set
+  of its own. Its data paths are timed in ``func`` at a shorter period and
+  the direct action of the reset pins in ``shift``, but capture at the
+  tester's clocks has not been analysed as a mode.
+- The SRAM arrays cannot be tested by a chip-level memory BIST, as described
+  under Memory test.
+- The TopMetal2 straps are an assumption until chip integration places its
+  grid. Straps at another pitch or position need a new IR analysis.
+- Density was not checked at the block's sign-off. TopMetal1 covers 5.7% of
+  the block against the kit's global minimum of 25% (TM1.c), and the
+  abstract leaves no room for TopMetal1 fill over the block, so the chip
+  must reach that density elsewhere.
+- The timing model writer leaves out path exceptions that have ``-through``
+  or ``-to``, so a view may be tighter than the block's own timing.
