@@ -405,8 +405,9 @@ denominator and a zero fraction.
 The timing fraction is zero when *o* is 0 or 255, and when *o* is at or below
 the lowest offset written in the last header. A window that is armed late
 never scores its first offsets, which keep the sums of the previous search,
-so a neighbour there must not be used. Each lane records that lowest offset
-at the first write of the last header.
+so a neighbour there must not be used. Every lane writes the same offsets,
+so the lane of bin 2, which stands in the band, records that lowest offset at
+the first write of the last header.
 
 The two quotients are formed side by side in two serial dividers of one bit
 per cycle. The fractions correct the measurement of the handoff:
@@ -417,6 +418,10 @@ per cycle. The fractions correct the measurement of the handoff:
 with the signed bin *b*\ :sub:`s`, the frequency fraction *f*\ :sub:`f` and
 the timing fraction *f*\ :sub:`t`, each sign-extended to 32 bits. The rest of
 the correction is the base revision's.
+
+The neighbour words reach the interpolation over the lanes' readout bus,
+which also carries the energy words of ring reads, so the interpolation adds
+no wide bus between the lane channels and the band.
 
 Port B of an energy memory serves the lane's prefetch while a window is open,
 then the neighbour reads, then a register read over the ring. A ring read

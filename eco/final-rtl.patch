@@ -1,7 +1,15 @@
 diff -ruN a/rtl/acq_bin_lane.sv b/rtl/acq_bin_lane.sv
 --- a/rtl/acq_bin_lane.sv
 +++ b/rtl/acq_bin_lane.sv
-@@ -14,10 +14,14 @@
+@@ -1,4 +1,6 @@
+-module acq_bin_lane #(
++module acq_bin_lane
++  import acq_pkg::*;
++#(
+   parameter int BIN = 0
+ ) (
+   input  logic        clk,
+@@ -14,10 +16,14 @@
    input  logic        last_header,
    input  logic        rd_req,
    input  logic [7:0]  rd_addr,
@@ -16,15 +24,7 @@ diff -ruN a/rtl/acq_bin_lane.sv b/rtl/acq_bin_lane.sv
    output logic        rd_ack,
    output logic [31:0] rd_data,
    output logic        rd_fail
-@@ -36,6 +40,7 @@
-   logic                read_served;
-   logic                read_issue;
-   logic                read_wait;
-+  logic                low_pending;
-   logic [23:0]         window_base;
-   logic                window_first;
-   logic                window_last;
-@@ -70,7 +75,7 @@
+@@ -70,7 +76,7 @@
    logic [31:0]         pin_data;
  
    // clock gate
@@ -33,23 +33,30 @@ diff -ruN a/rtl/acq_bin_lane.sv b/rtl/acq_bin_lane.sv
  
    acq_clock_gate lane_gate (
      .clk(clk),
-@@ -184,8 +189,22 @@
+@@ -184,8 +190,29 @@
      end
    end
  
 -  // register reads share port b with the prefetch and fail while a window is open
 -  assign read_accept = rd_req & ~read_served;
-+  // lowest offset written in the last header, later ones are higher
-+  always_ff @(posedge lane_clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      low_pending <= 1'b0;
-+      low_offset <= '0;
-+    end else if (arm) begin
-+      low_pending <= 1'b1;
-+    end else if (write_valid && window_last && low_pending) begin
-+      low_pending <= 1'b0;
-+      low_offset <= write_offset;
++  // lowest offset written in the last header, later ones are higher; every lane writes the
++  // same offsets, so one lane keeps it
++  if (BIN == LOW_OFFSET_BIN) begin : g_low_offset
++    logic low_pending;
++
++    always_ff @(posedge lane_clk or negedge rst_n) begin
++      if (!rst_n) begin
++        low_pending <= 1'b0;
++        low_offset <= '0;
++      end else if (arm) begin
++        low_pending <= 1'b1;
++      end else if (write_valid && window_last && low_pending) begin
++        low_pending <= 1'b0;
++        low_offset <= write_offset;
++      end
 +    end
++  end else begin : g_no_low_offset
++    assign low_offset = '0;
 +  end
 +
 +  // register reads share port b with the prefetch and fail while a window is open;
@@ -58,7 +65,7 @@ diff -ruN a/rtl/acq_bin_lane.sv b/rtl/acq_bin_lane.sv
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -204,6 +223,7 @@
+@@ -204,6 +231,7 @@
        read_wait <= read_issue;
        rd_ack <= read_wait | (read_accept & busy);
        rd_fail <= read_accept & busy;
@@ -66,7 +73,7 @@ diff -ruN a/rtl/acq_bin_lane.sv b/rtl/acq_bin_lane.sv
      end
    end
  
-@@ -214,8 +234,17 @@
+@@ -214,8 +242,17 @@
    end
  
    // energy memory, prefetch one offset ahead of the accumulate
@@ -207,7 +214,7 @@ diff -ruN a/rtl/acq_fraction_divider.sv b/rtl/acq_fraction_divider.sv
 diff -ruN a/rtl/acq_interpolator.sv b/rtl/acq_interpolator.sv
 --- a/rtl/acq_interpolator.sv
 +++ b/rtl/acq_interpolator.sv
-@@ -0,0 +1,277 @@
+@@ -0,0 +1,266 @@
 +module acq_interpolator (
 +  input  logic             clk,
 +  input  logic             rst_n,
@@ -216,11 +223,12 @@ diff -ruN a/rtl/acq_interpolator.sv b/rtl/acq_interpolator.sv
 +  input  logic [3:0]       signed_bin,
 +  input  logic [7:0]       best_offset,
 +  input  logic [31:0]      best_energy,
-+  input  logic [8*8-1:0]   lane_low_offset,
-+  input  logic [8*32-1:0]  lane_data,
++  input  logic [7:0]       low_offset,
++  input  logic [31:0]      lane_word,
 +  output logic             near_hold,
 +  output logic [7:0]       near_read,
 +  output logic [7:0]       near_addr,
++  output logic [7:0]       near_select,
 +  output logic             done,
 +  output logic [11:0]      freq_fraction,
 +  output logic [11:0]      timing_fraction,
@@ -256,18 +264,13 @@ diff -ruN a/rtl/acq_interpolator.sv b/rtl/acq_interpolator.sv
 +  logic [7:0]  offset;
 +  logic [31:0] peak_energy;
 +  logic        timing_zero;
-+  logic [7:0]  low_offset;
 +  logic [7:0]  pick_first;
-+  logic [7:0]  pick_second;
-+  logic [31:0] lane_word;
 +  logic [31:0] lower_freq;
 +  logic [31:0] upper_freq;
 +  logic [31:0] lower_timing;
 +  logic [31:0] upper_timing;
 +
 +  // peak and the neighbours' lanes
-+  assign low_offset = lane_low_offset[8*best_bin +: 8];
-+
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      bin <= '0;
@@ -314,7 +317,7 @@ diff -ruN a/rtl/acq_interpolator.sv b/rtl/acq_interpolator.sv
 +    end
 +  end
 +
-+  // neighbour reads through port b, each word at the lane's pins two cycles later
++  // neighbour reads through port b, each word on the readout bus two cycles later
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      near_read <= '0;
@@ -349,17 +352,10 @@ diff -ruN a/rtl/acq_interpolator.sv b/rtl/acq_interpolator.sv
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      pick_first <= '0;
-+      pick_second <= '0;
++      near_select <= '0;
 +    end else begin
 +      pick_first <= near_read;
-+      pick_second <= pick_first;
-+    end
-+  end
-+
-+  always_comb begin
-+    lane_word = '0;
-+    for (int lane = 0; lane < 8; lane++) begin
-+      lane_word = lane_word | (lane_data[32*lane +: 32] & {32{pick_second[lane]}});
++      near_select <= pick_first;
 +    end
 +  end
 +
@@ -488,9 +484,13 @@ diff -ruN a/rtl/acq_interpolator.sv b/rtl/acq_interpolator.sv
 diff -ruN a/rtl/acq_pkg.sv b/rtl/acq_pkg.sv
 --- a/rtl/acq_pkg.sv
 +++ b/rtl/acq_pkg.sv
-@@ -11,7 +11,7 @@
+@@ -10,8 +10,11 @@
+   localparam logic [7:0] NODE_ID = 8'h41;
    localparam logic [31:0] ID_VALUE = 32'h6A1C_0100;
  
++  // the lane in the band that keeps the lowest offset written in the last header
++  localparam int LOW_OFFSET_BIN = 2;
++
    // samples from the window's last sample to the handoff seed
 -  localparam int HANDOFF_SEED_DELAY = 64;
 +  localparam int HANDOFF_SEED_DELAY = 88;
@@ -548,10 +548,31 @@ diff -ruN a/rtl/acq_predictor.sv b/rtl/acq_predictor.sv
        S_QUOT: special = {8'd0, divider_gain};
        S_CAP0: special = capture_high[63:32];
        S_CAP1: special = capture_high[31:0];
+diff -ruN a/rtl/acq_registers.sv b/rtl/acq_registers.sv
+--- a/rtl/acq_registers.sv
++++ b/rtl/acq_registers.sv
+@@ -20,7 +20,7 @@
+   output logic [7:0]     lane_rd_req,
+   output logic [7:0]     lane_rd_addr,
+   input  logic [7:0]     lane_rd_ack,
+-  input  logic [8*32-1:0] lane_rd_data,
++  input  logic [31:0]    lane_rd_word,
+   input  logic [7:0]     lane_rd_fail,
+   output logic           ack,
+   output logic [31:0]    rsp_data,
+@@ -192,7 +192,7 @@
+         rsp_data <= '0;
+       end else begin
+         rsp_status <= STATUS_OK;
+-        rsp_data <= lane_rd_data[32*lane_bin +: 32];
++        rsp_data <= lane_rd_word;
+       end
+     end
+   end
 diff -ruN a/rtl/galium_acq.sv b/rtl/galium_acq.sv
 --- a/rtl/galium_acq.sv
 +++ b/rtl/galium_acq.sv
-@@ -161,6 +161,10 @@
+@@ -161,6 +161,13 @@
    logic [BINS-1:0]     lane_rd_ack;
    logic [BINS*32-1:0]  lane_rd_data;
    logic [BINS-1:0]     lane_rd_fail;
@@ -559,10 +580,13 @@ diff -ruN a/rtl/galium_acq.sv b/rtl/galium_acq.sv
 +  logic                near_hold;
 +  logic [BINS-1:0]     near_read;
 +  logic [7:0]          near_addr;
++  logic [BINS-1:0]     near_select;
++  logic [BINS-1:0]     readout_select;
++  logic [31:0]         readout_word;
  
    for (genvar b = 0; b < BINS; b++) begin : lane
      acq_bin_lane #(
-@@ -179,10 +183,14 @@
+@@ -179,10 +186,14 @@
        .last_header  (lane_last_header),
        .rd_req       (lane_rd_req[b]),
        .rd_addr      (lane_rd_addr),
@@ -577,7 +601,7 @@ diff -ruN a/rtl/galium_acq.sv b/rtl/galium_acq.sv
        .rd_ack       (lane_rd_ack[b]),
        .rd_data      (lane_rd_data[32*b +: 32]),
        .rd_fail      (lane_rd_fail[b])
-@@ -214,6 +222,34 @@
+@@ -214,6 +225,47 @@
      .detected    (peak_detected)
    );
  
@@ -597,11 +621,12 @@ diff -ruN a/rtl/galium_acq.sv b/rtl/galium_acq.sv
 +    .signed_bin      (peak_signed_bin),
 +    .best_offset     (peak_best_offset),
 +    .best_energy     (peak_best_energy),
-+    .lane_low_offset (lane_low_offset),
-+    .lane_data       (lane_rd_data),
++    .low_offset      (lane_low_offset[8*LOW_OFFSET_BIN +: 8]),
++    .lane_word       (readout_word),
 +    .near_hold       (near_hold),
 +    .near_read       (near_read),
 +    .near_addr       (near_addr),
++    .near_select     (near_select),
 +    .done            (interp_done),
 +    .freq_fraction   (freq_fraction),
 +    .timing_fraction (timing_fraction),
@@ -609,10 +634,22 @@ diff -ruN a/rtl/galium_acq.sv b/rtl/galium_acq.sv
 +    .measure_offset  (measure_offset)
 +  );
 +
++  // one readout bus from the lanes carries the neighbour words and the ring's
++  // energy reads; a ring read that waits for the neighbour reads keeps its
++  // request up, so the neighbour select wins while it is active
++  assign readout_select = (near_select != '0) ? near_select : lane_rd_req;
++
++  always_comb begin
++    readout_word = '0;
++    for (int b = 0; b < BINS; b++) begin
++      readout_word = readout_word | (lane_rd_data[32*b +: 32] & {32{readout_select[b]}});
++    end
++  end
++
    // register file settings
    logic [11:0] frame_len;
    logic [1:0]  headers_m1;
-@@ -250,8 +286,8 @@
+@@ -250,8 +302,8 @@
      .cmd          (pred_cmd),
      .record       (pred_record),
      .now_index    (pred_now_index),
@@ -623,7 +660,7 @@ diff -ruN a/rtl/galium_acq.sv b/rtl/galium_acq.sv
      .last_index   (pred_last_index),
      .frame_len    (frame_len),
      .p_init       (p_init),
-@@ -345,6 +381,10 @@
+@@ -345,6 +397,10 @@
      .peak_signed_bin      (peak_signed_bin),
      .peak_best_offset     (peak_best_offset),
      .peak_detected        (peak_detected),
@@ -634,3 +671,12 @@ diff -ruN a/rtl/galium_acq.sv b/rtl/galium_acq.sv
      .capture_restart      (capture_restart),
      .capture_freeze_arm   (capture_freeze_arm),
      .capture_freeze_index (capture_freeze_index),
+@@ -397,7 +453,7 @@
+     .lane_rd_req    (lane_rd_req),
+     .lane_rd_addr   (lane_rd_addr),
+     .lane_rd_ack    (lane_rd_ack),
+-    .lane_rd_data   (lane_rd_data),
++    .lane_rd_word   (readout_word),
+     .lane_rd_fail   (lane_rd_fail),
+     .ack            (core_ack),
+     .rsp_data       (core_rsp_data),

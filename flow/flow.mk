@@ -7,7 +7,10 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 MIN_ROUTING_LAYER = Metal2
 MAX_ROUTING_LAYER = Metal5
-PLACE_DENSITY = 0.65
+# the final's added logic belongs in the band, which the plan allows up to about 70 %; at the base's
+# 0.65 it spilled into the lane channels and the strips beside the snapshot pair, which then could
+# not route
+PLACE_DENSITY = $(if $(filter final,$(REVISION)),0.70,0.65)
 
 layout_env = NUM_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) FLOW_DIR=flow \
   NETLIST=$(LAYOUT_NETLIST) FUNC_SDC=$(LAYOUT_SDC) RESULTS_DIR=$(LAYOUT_DIR) REPORTS_DIR=$(LAYOUT_DIR)/reports \
