@@ -89,7 +89,12 @@ $(eval $(call stage,4_3_hold,$(LAYOUT_DIR)/4_2_repair.odb $(tree_timed)))
 $(eval $(call stage,5_1_grt,$(LAYOUT_DIR)/4_3_hold.odb $(tree_timed) flow/global_route.tcl))
 $(eval $(call stage,5_2_antenna,$(LAYOUT_DIR)/5_1_grt.odb $(tree_timed) flow/global_route.tcl))
 $(eval $(call stage,5_3_route,$(LAYOUT_DIR)/5_2_antenna.odb $(tree_timed)))
+ifeq ($(REVISION),final)
+# the final's fill stage first repairs the clock pin slew of a few leaves on the routed database
+$(eval $(call final_stage,5_4_fill,$(LAYOUT_DIR)/5_3_route.odb $(tree_timed) flow/global_route.tcl))
+else
 $(eval $(call stage,5_4_fill,$(LAYOUT_DIR)/5_3_route.odb))
+endif
 
 layout_stages = 2_1_floorplan 2_2_scan_swap 2_3_macro_place 2_4_pin_place 2_5_pdn 3_1_global_place 3_2_scan_stitch 3_3_detail_place \
   4_1_cts 4_2_repair 4_3_hold 5_1_grt 5_2_antenna 5_3_route 5_4_fill 6_final
