@@ -185,6 +185,13 @@ check-clocks: $(CLOCKS_DEF) $(CLOCKS_SPEF)
 	  CHECK_DEF=$(CLOCKS_DEF) CHECK_SPEF=$(CLOCKS_SPEF) CHECK_REPORT=$(LAYOUT_DIR)/reports/clocks.rpt \
 	  $(PNR) -exit scripts/check_clocks.tcl
 
+# five worst setup and hold paths of the routed layout, for the run records
+.PHONY: worst-paths
+worst-paths: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef
+	$(layout_env) PATHS_REPORT=$(LAYOUT_DIR)/reports/worst_paths.rpt $(PNR) -exit scripts/worst_paths.tcl \
+	  > $(LAYOUT_DIR)/logs/worst_paths.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/worst_paths.log; exit 1; }
+	cat $(LAYOUT_DIR)/reports/worst_paths.rpt
+
 # IR feed points where the chip's TopMetal2 straps cross the block's TopMetal1 stripes
 POWER_TOML = signoff/$(TOP).power.toml
 .PHONY: power-sources
