@@ -85,7 +85,7 @@ early: $(BUILD)/3_3_detail_place.def
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/3_3_detail_place.def --out build/signoff/early_$(BUILD_NAME)
 
 # everything from a clean checkout to GDS, the project's own checks and the whole sign-off,
-# the base first because the final is laid out on its floorplan
+# the base first because the final is laid out on its floorplan; SIGNOFF_FLAGS=--release for a release
 signoff:
 	$(MAKE) REVISION=base signoff-revision
 	$(MAKE) REVISION=final signoff-revision
@@ -93,6 +93,7 @@ signoff:
 signoff-revision:
 	$(MAKE) model
 	$(MAKE) gds final-picture views
+	$(MAKE) check-views check-pins
 	$(MAKE) check-placed
 	$(MAKE) check-floorplan
 	$(MAKE) check-clocks
@@ -100,7 +101,7 @@ signoff-revision:
 	$(MAKE) scan-check
 	$(MAKE) latency
 	$(MAKE) utilization
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS)
 
 # what every landing runs: the base's bench with mutants and coverage and its flow through
 # placement, then the final's bench and its flow through placement on the base's floorplan
