@@ -70,7 +70,8 @@
       "+test=random +seed=8",
       "+test=random +seed=9",
       "+test=random +seed=10",
-      "+test=resets +seed=11"
+      "+test=resets +seed=11",
+      "+test=interpolation +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
