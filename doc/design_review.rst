@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work started,
-and again after a second reading of the plan raised five more cases. Each
+again after a second reading of the plan raised five more cases, and a third
+time for the final revision's peak interpolation. Each
 row gives the failing case, its severity, the fix, and the testbench run or
 layout run that covers it. Bench runs are named by their plusargs.
 
@@ -67,7 +68,7 @@ Plan review
      - In the final revision a peak at offset 0 or 255, or at an edge bin with fewer than eight bins, reads a neighbour from the window's other end.
      - minor
      - Bins wrap at eight; offsets 0 and 255 give a zero timing fraction.
-     - not built yet: the final revision's bench cases with the peak at offsets 0 and 255 and at each bin
+     - final bench ``test=interpolation,seed=12``: peaks in every bin, bin 4 signed both ways, peaks at offsets 0 and 255, each record compared with the model; ``fraction.txt`` for the wrap of bins 7 and 0
    * - L6
      - A header count lowered during a search was never matched.
      - minor
@@ -131,3 +132,41 @@ Second review
      - serious
      - A coast entry truncates the replay and restarts capture, and a replay holds only samples taken since the last restart.
      - ``test=replay,seed=3``: a fade during a slow replay, and the next replay compared sample by sample
+
+Final revision review
+---------------------
+
+The bench runs below are those of the final revision's bench, the base's
+with ``eco/final-bench.patch`` applied, and the case files are those of its
+model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Two neighbour reads and the quotients push the seed about 21 cycles later, while the base's seed arrives only 14 cycles early, so with a seed delay of 64 a header at offset 100 would be placed about 21 samples late and the interface gave no value to check.
+     - serious
+     - The final's seed delay is 88 samples and the interface gives the header start from ``seed_sample``, the delay of each revision and the timing fraction. The handoff takes 94 cycles.
+     - every handoff record, seed fields included, compared with the model in all 12 runs of the final bench; ``test=workload,seed=1`` prints ``handoff_cycles`` 94; the RTL's ``seed_on_time`` assertion; the latency probe (seed ready 17 cycles early in the base, see the specification)
+   * - F2
+     - The base's routed utilization was given as 71.1%, which counts the macros; over the area outside the macros it is 56.4%.
+     - minor
+     - Utilization of both revisions comes from one script, with the measure defined in the specification.
+     - ``make utilization``: base 51.0% synthesized and 56.4% routed, final 53.6% and 59.6%
+   * - F3
+     - A window armed late keeps the previous search's sums below its first scored offset; a peak there with a larger stale word below gave a negative denominator and a timing fraction of +1.5 offsets.
+     - minor
+     - The lowest offset written in the last header is kept; the timing fraction is zero at or below it, and a fraction is saturated at one half when the denominator is not positive or the numerator reaches it.
+     - ``test=interpolation,seed=12`` (part ``stale``): a peak at the first scored offset over a larger stale word gives 0, one higher gives the model's fraction; ``engine_stale.txt``; ``fraction.txt`` for the clamps
+   * - F4
+     - A zero frequency denominator (bins 7, 0 and 1 equal) and a tie with the upper neighbour (exactly +1/2) had no stated result.
+     - minor
+     - A zero denominator gives zero, and +1/2 saturates at 2,047.
+     - ``test=interpolation,seed=12`` (part ``edges``): a burst in one segment gives 0, ties with the upper bin, the lower bin across the 7 and 0 wrap and the later offset give 2,047, -2,048 and 2,047; ``fraction.txt``
+

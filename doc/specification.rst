@@ -566,10 +566,53 @@ sample is never later than ``handoff_valid``.
    * - bound
      - 112
 
-In the base revision the seed applies to the sample 64 samples after the
-window's last sample, so the latency is that delay plus the derotator's
-pipeline. The final revision moves the seed point later by the time its
-interpolation needs.
+The seed applies to the sample *d* samples after the window's last sample,
+with *d* = 64 in the base revision and 88 in the final one, so the latency is
+that delay plus the derotator's pipeline. The final revision moves the seed
+point later by the time its neighbour reads and quotients take. The probe of
+``make latency`` measures each step in the workload run of each revision's
+bench (``test=workload,seed=1``, the same on every handoff):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (cycles)
+     - From
+     - Base
+     - Final
+   * - input register to every lane's last write
+     - last sample at the pins
+     - 21
+     - 21
+   * - best of the bins and threshold
+     - last lane write
+     - 4
+     - 4
+   * - neighbour reads and quotients
+     - peak found
+     - 1
+     - 23
+   * - correction, extrapolation and seed
+     - handoff command
+     - 26
+     - 26
+   * - wait for the seed sample and derotation
+     - seed loaded
+     - 17
+     - 19
+   * - record
+     - first seeded sample derotated
+     - 1
+     - 1
+   * - total, against the bound of 112
+     -
+     - 70
+     - 94
+
+The wait for the seed sample is the margin of the schedule: the seed is
+loaded 17 (base) or 19 (final) cycles before its sample leaves the
+derotator, and the RTL's ``seed_on_time`` assertion holds that it is never
+late.
 
 Size
 ----
@@ -583,6 +626,17 @@ stays 8 because the requirements give the block 14 SRAM macros and the
 floorplan of four macro rows in both revisions. The excess over the estimate
 is an open item. Its largest part is the predictor (about 14,000 cells
 against 6,500 planned), whose register file has three read ports.
+
+The base's synthesized count therefore replaces the estimate as the planned
+size, and the final's planned size is the base's plus the interpolation,
+about 60,000 cells. The final synthesizes to 59,513 cells and 12,149
+flip-flops.
+
+Utilization is the standard-cell area over the core area outside the macros
+(2,276,219 um2). At synthesis every flip-flop is counted at its scan size,
+and after routing fill cells are left out. ``make utilization`` gives both
+for each revision: the base reads 51.0% and 56.4%, the final 53.6% and
+59.6%.
 
 Floorplan
 ---------
