@@ -129,39 +129,42 @@ these delays as their clock-tree arcs.
      - slow
      - 2.290 / 2.420 / 2.730
      - 1.277 to 1.392
-     -
+     - 2.327 / 2.471 / 2.802 (macros 1.212 to 1.428)
    * - ``core_clk``
      - typical
      - 1.472 / 1.546 / 1.699
      - 0.824 to 0.902
-     -
+     - 1.480 / 1.583 / 1.842 (macros 0.771 to 0.932)
    * - ``core_clk``
      - fast
      - 1.010 / 1.062 / 1.162
      - 0.571 to 0.627
-     -
+     - 1.009 / 1.092 / 1.306 (macros 0.534 to 0.657)
    * - ``ring_clk``
      - slow
      - 0.433 / 0.442 / 0.447
      -
-     -
+     - 0.418 / 0.428 / 0.445
    * - ``ring_clk``
      - typical
      - 0.292 / 0.298 / 0.302
      -
-     -
+     - 0.281 / 0.289 / 0.302
    * - ``ring_clk``
      - fast
      - 0.213 / 0.220 / 0.225
      -
-     -
+     - 0.205 / 0.213 / 0.224
 
 The delays were measured by ``make views`` on the routed database, at the
 kit's slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
 corners with the parasitics of the views, from an ideal edge at the clock
 pin and without derates. The macros are clocked about 1 ns ahead of the
 registers' mean on purpose, to cover their input hold. The final revision's column
-is filled from its own ``make REVISION=final views`` run. Sign-off's mean
+comes from its own ``make REVISION=final views`` run on the layout recorded
+in the final revision's layout record; its mean at the slow corner is 51 ps
+later than the base's, so a chip balanced to the base stays within the port
+budgets' skew allowance, but should be balanced to the revision it takes. Sign-off's mean
 arrival, which counts an ``sg13g2_buf_4`` driving the clock pin, is about
 0.08 ns later for both clocks (2.50 ns for ``core_clk`` and 0.53 ns for
 ``ring_clk`` at the slow corner).
@@ -435,8 +438,8 @@ those at -55 C beside the standard cells at -40 C, as at sign-off.
 Known limitations and open items
 --------------------------------
 
-- The final revision's insertion delays, views and pin comparison come from
-  its own run, once its layout is routed.
+- The two revisions' abstracts were compared by ``make REVISION=final
+  check-pins``: 309 pins in each, 0 differences.
 - Scan capture (``test_mode`` high, ``scan_en`` low) has no constraint set
   of its own. Its data paths are timed in ``func`` at a shorter period and
   the direct action of the reset pins in ``shift``, but capture at the
