@@ -163,8 +163,8 @@ pin and without derates. The macros are clocked about 1 ns ahead of the
 registers' mean on purpose, to cover their input hold. The final revision's column
 comes from its own ``make REVISION=final views`` run on the layout recorded
 in the final revision's layout record; its mean at the slow corner is 51 ps
-later than the base's, so a chip balanced to the base stays within the port
-budgets' skew allowance, but should be balanced to the revision it takes. Sign-off's mean
+later than the base's, so the chip must be balanced to the revision it
+takes. Sign-off's mean
 arrival, which counts an ``sg13g2_buf_4`` driving the clock pin, is about
 0.08 ns later for both clocks (2.50 ns for ``core_clk`` and 0.53 ns for
 ``ring_clk`` at the slow corner).
