@@ -52,6 +52,7 @@ model: $(MODEL_DIR)/acq_model_run
 	for c in $(SOURCE_ROOT)/tests/cases/*.txt; do $(MODEL_DIR)/acq_model_run +verilator+quiet +case=$$c || exit 1; done
 
 $(MODEL_DIR)/acq_model_run: $(MODEL_SOURCES)
+	mkdir -p $(MODEL_DIR)
 	verilator --binary --timing -j 2 --top-module acq_model_run -Mdir $(MODEL_DIR) -o acq_model_run $^
 
 ifeq ($(REVISION),final)
