@@ -3,7 +3,8 @@ Runs
 
 One row per run that decided something. Slack is at the slow corner in
 ``func`` unless a column says otherwise; placement figures use estimated
-wires and ideal clocks.
+wires and ideal clocks. Utilization is cell area over the core area outside
+the macros, as the specification defines it, from ``make utilization``.
 
 .. list-table::
    :header-rows: 1
@@ -15,7 +16,7 @@ wires and ideal clocks.
      - Hold (ns)
      - Overflow
      - DRC
-     - Cell area (um2)
+     - Utilization
      - Record
    * - first synthesis
      - synthesis
@@ -24,7 +25,7 @@ wires and ideal clocks.
      - not timed
      - not routed
      - not routed
-     - 972,079
+     - 51.0% synthesized
      - 01_first_synthesis
    * - first placement
      - detailed placement
@@ -69,7 +70,7 @@ wires and ideal clocks.
      - +0.031
      - 0
      - 0
-     - 1,284,312
+     - 56.4% routed
      - 03_first_routing
    * - first whole sign-off
      - sign-off (GDS)
@@ -78,7 +79,7 @@ wires and ideal clocks.
      - +0.031
      - 0
      - 0
-     - 1,284,312
+     - 56.4% routed
      - 05_first_signoff
    * - recorded sign-off
      - SIGNOFF PASS
@@ -87,5 +88,95 @@ wires and ideal clocks.
      - +0.031
      - 0
      - 0
-     - 1,284,312
+     - 56.4% routed
      - 05_first_signoff
+   * - final F1, first netlist
+     - global route
+     - +0.365 placed
+     - 0
+     - not timed
+     - 104 edges
+     - not routed
+     - not read
+     - 06_final_layout
+   * - final F2, shared readout bus
+     - global route
+     - +0.554 placed
+     - 0
+     - not timed
+     - routability check failed
+     - not routed
+     - not read
+     - 06_final_layout
+   * - final F4, east column at 35%
+     - global route
+     - -1.788 at global route
+     - -17.2
+     - -0.339
+     - 0, then 1 edge after antenna repair
+     - not routed
+     - not read
+     - 06_final_layout
+   * - final F5, strips at 45%
+     - global route
+     - not read
+     - not read
+     - not timed
+     - 25 edges
+     - not routed
+     - not read
+     - 06_final_layout
+   * - final F6, one low-offset lane
+     - global route
+     - not read
+     - not read
+     - not timed
+     - 63 edges
+     - not routed
+     - not read
+     - 06_final_layout
+   * - final F7, density 0.65
+     - global route
+     - not read
+     - not read
+     - not timed
+     - 5 edges
+     - not routed
+     - not read
+     - 06_final_layout
+   * - final F8, density 0.70
+     - GDS
+     - +0.056 (sign-off)
+     - 0
+     - +0.016
+     - 0
+     - 0
+     - 59.6% routed
+     - 06_final_layout
+   * - final clock slew ECO
+     - GDS
+     - +0.056 (sign-off)
+     - 0
+     - +0.016
+     - 0
+     - 0
+     - 59.6% routed
+     - 06_final_layout
+   * - base again, sign-off 1.6d
+     - SIGNOFF PASS
+     - +0.149
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 56.4% routed
+     - 07_final_signoff
+   * - final whole sign-off
+     - SIGNOFF PASS
+     - +0.056
+     - 0
+     - +0.016
+     - 0
+     - 0
+     - 53.6% synthesized, 59.6% routed
+     - 07_final_signoff

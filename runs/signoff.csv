@@ -14,3 +14,18 @@ galium_acq,setup_slack_ns,0.148721
 galium_acq,synth_cells,55930
 galium_acq,timed_endpoints,55062
 galium_acq,wire_length_um,5.14323e+06
+galium_acq_final,bench_handoff_cycles,94
+galium_acq_final,bench_sample_rate_msps,136.986
+galium_acq_final,cell_area_um2,1.35697e+06
+galium_acq_final,core_area_um2,3.43067e+06
+galium_acq_final,die_area_um2,3.51307e+06
+galium_acq_final,excepted_endpoints,9314
+galium_acq_final,exceptions,16
+galium_acq_final,hold_slack_ns,0.016495
+galium_acq_final,max_delays_ns,65.3
+galium_acq_final,period_ns,7.3
+galium_acq_final,power_mw,45.1332
+galium_acq_final,setup_slack_ns,0.056413
+galium_acq_final,synth_cells,59499
+galium_acq_final,timed_endpoints,58038
+galium_acq_final,wire_length_um,5.27727e+06

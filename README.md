@@ -10,50 +10,76 @@ derotator, sends a handoff record and replays the captured samples to the
 demodulator.
 
 The block is one flat design, `galium_acq`, in IHP SG13G2 at 137 MHz, with
-about 56,000 cells and 14 SRAM macros.
+14 SRAM macros. It ships in two revisions with the same outline, pins and
+supply grid: the base, and the final revision, which adds three-point
+interpolation of the detected peak over the bins and offsets beside it and
+hands 12-bit fractional corrections to the predictor and the handoff record.
 
-![Routed layout](doc/images/galium_acq_routed.png)
+![Routed layout of the final revision](doc/images/galium_acq_final_routed.png)
 
 ## Targets and results
 
-Figures come from the whole sign-off run with `--record` on the routed
-layout built from commit `07a03a1` (recorded in `runs/signoff.csv` and
-`runs/05_first_signoff.rst`)
-unless the last column names another run; the run records are in `runs/`.
+Figures are from the whole sign-off runs of each revision
+(`runs/07_final_signoff.rst`, recorded in `runs/signoff.csv`) unless the last
+column names another run. Both runs are on the layouts built from commit
+`6025967` and later commits that change no layout input.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| setup slack, `core_clk` 7.30 ns, slow corner, both modes | >= 0 | +0.149 ns | sign-off |
-| hold slack, fast corner, both modes | >= 0 | +0.031 ns | sign-off |
-| throughput | 136.9 samples per us | 136.99 | bench `test=workload,seed=1` |
-| handoff latency | at most 112 cycles | 70 | bench `test=workload,seed=1` |
-| clock insertion delay, slow corner | at most 3.0 ns | 2.86 ns | project clock check |
-| macro clock lead over their registers | at least 0.7 ns | 1.00 ns | project clock check |
-| static IR drop per rail, fed at the assumed TopMetal2 crossings | 3% | 0.15% (1.79 mV) | sign-off |
-| utilization of the base | 51% at synthesis | 51.0% (71.1% routed, with tree, repair and fill) | floorplan report |
-| band density after placement | below about 70% | 62.9% | first placement |
-| DRC, LVS, antennas, routing | clean | clean | sign-off |
-| coverage, lines and branches | 90% | 99.0% and 98.5% | sign-off |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | sign-off |
-| cells | about 30,500 (estimate) | 55,930 synthesized | synthesis |
+| Target | Limit | Base | Final | Run |
+|---|---|---|---|---|
+| setup slack, `core_clk` 7.30 ns, slow corner, both modes | >= 0 | +0.149 ns | +0.056 ns | sign-off |
+| hold slack, fast corner, both modes | >= 0 | +0.031 ns | +0.016 ns | sign-off |
+| throughput | 136.9 samples per us | 136.99 | 136.99 | bench `test=workload,seed=1` |
+| handoff latency | at most 112 cycles | 70 | 94 | bench `test=workload,seed=1` |
+| clock insertion delay, slow corner | at most 3.0 ns | 2.860 ns | 2.922 ns | `make check-clocks` (`runs/06_final_layout.rst`) |
+| macro clock lead over their registers | at least 0.7 ns | 1.003 ns | 0.977 ns | `make check-clocks` |
+| static IR drop per rail, at the assumed TopMetal2 crossings | 3% | 0.149% | 0.111% | sign-off |
+| power at the workload | | 41.3 mW | 45.1 mW | sign-off |
+| outline (die area) | 3,512,000 to 3,514,000 um2 | 3,513,067 um2 | 3,513,067 um2 | sign-off goal |
+| pins and outline against the base | unchanged | | 0 differences | sign-off `frozen`, `make check-pins` |
+| utilization at synthesis, flip-flops at scan size | about 51% base, 55% final | 51.0% | 53.6% | `make utilization` |
+| utilization routed, without fill | | 56.4% | 59.6% | `make utilization` |
+| band density after placement | below about 70% | 62.9% | 66.4% | `make check-floorplan` |
+| DRC (main rules), LVS, antennas, routing | clean | clean | clean | sign-off |
+| coverage, lines and branches | 90% | 99.09%, 98.84% | 99.26%, 99.02% | sign-off |
+| mutants, all and control | 85%, 70% | 28 of 30, 17 of 20 | 29 of 30, 16 of 20 | sign-off |
+
+| Size | Base | Final |
+|---|---|---|
+| requirements' estimate | 30,500 cells | 33,000 cells |
+| planned size | 55,930 cells | about 60,000 cells |
+| synthesized | 55,930 cells | 59,499 cells |
+
+The planned size is the base's measured count, because one energy macro per
+bin holds `BINS` at 8, where each bin costs about 2,670 cells against the
+estimate's budget (`runs/01_first_synthesis.rst`), and the final's adds the
+interpolation.
 
 ## Status
 
-The base revision is signed off: the whole sign-off run on its routed layout
-ended in `SIGNOFF PASS galium_acq: 29 passed; not applicable: frozen, rebuilt,
-levels, faults, record`, and the project's own checks passed. The kit's DRC ran
-with its main rules only, as a release of this size runs it. The cell count
-(83% above the requirements' estimate) and the bin-count decision are
-explained in `runs/01_first_synthesis.rst`, and five mutant survivors that
-change no output at the pins are listed in `runs/04_bench_and_mutants.rst`.
-The final revision (peak interpolation) is not built yet.
+Both revisions are signed off: the whole sign-off runs ended in `SIGNOFF PASS
+galium_acq: 30 passed` and `SIGNOFF PASS galium_acq_final: 30 passed`, and
+the project's own checks passed on both. The kit's DRC ran with its main
+rules only, as a release of this size runs it, and density was not checked.
 
-The RTL is frozen at commit `0c29311`. Any later RTL change needs a reason
-from a report, a review or a failing test, given in its commit message. The
-outline is frozen with it: die 2,289.12 x 1,534.68 um, core 2,268.96 x
-1,512.00 um.
+Open items:
+- The cell count is about 83% above the requirements' estimate, and the bin
+  count needs the customer's agreement (`runs/01_first_synthesis.rst`).
+- Mutant survivors that change no output at the pins are argued, not proved,
+  in `runs/04_bench_and_mutants.rst` and `runs/07_final_signoff.rst`.
+- The final bench suspends the RTL's seed timing assertion while it forces a
+  late window, because such a window's seed is applied after its sample by
+  design.
+- A window armed more than 128 samples after its first offset would write no
+  offset and never end. This was found by reading the lane logic and was not
+  simulated; normal use arms far earlier (specification, Coast entry).
+- Scan capture has no constraint mode of its own, and the SRAMs cannot be
+  reached by a chip-level memory BIST (`doc/integration.rst`).
 
-The block is flat, so sign-off's timing of the block is its flat timing.
+The base RTL is frozen at commit `0c29311` and its outline with it: die
+2,289.12 x 1,534.68 um, core 2,268.96 x 1,512.00 um. The final revision's
+changes are the patches in `eco/`, which make applies to a copy of the
+sources under `build/galium_acq_final/src`; its layout is a script on the
+base's floorplan database.
 
 ## Using the repository
 
@@ -61,36 +87,50 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs the testbench with mutants through the sign-off command, the
-reference model's cases, the flow through placement with its own checks,
-the equivalence check of the placed netlist against the RTL, the early
-sign-off on the placed DEF, the four-state reset check and the scan shift
-check. `make signoff` rebuilds everything to GDS and runs the whole sign-off.
+It runs the base's testbench with mutants and coverage through the sign-off
+command, the reference model's cases, the base's flow through placement with
+its own checks, the equivalence check of the placed netlist, the early
+sign-off, the four-state reset check and the scan shift check; then the
+final's bench through the sign-off command, its model cases, and its flow
+through placement on the base's floorplan with the same checks except scan
+shift. It took about 14 minutes from a clean clone at 6 jobs. `make signoff`
+rebuilds both revisions from a clean checkout to GDS and views, runs the
+project's own checks and the whole sign-off of each, the base first.
+
+Every target takes `REVISION=base` (the default) or `REVISION=final`.
 
 | Target | What it does |
 |---|---|
-| `make model` | reference model on `tests/cases` |
+| `make model` | reference model on its cases |
 | `make bench` | testbench on the RTL, as sign-off runs it |
 | `make synth` | synthesis at the slow corner |
 | `make place` | floorplan, macros, pins, grid, scan swap, placement, scan stitch |
 | `make route` | clock tree, repair, global and detailed routing |
-| `make gds` | final database and GDS |
+| `make gds` | final database and GDS, with the final's clock ECO |
+| `make views` | GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC per mode |
 | `make check-floorplan` | placed design against the floorplan and scan targets |
+| `make check-clocks` | insertion delay, macro lead and port register skew |
+| `make check-views`, `make check-pins` | views read back and timed; pins against the base's |
 | `make xcheck` | four-state simulation from reset |
 | `make scan-check` | shift through every scan chain |
-| `make signoff` | full rebuild and sign-off |
+| `make latency` | handoff latency by step |
+| `make utilization` | utilization at synthesis and after routing |
+| `make worst-paths` | five worst setup and hold paths of the routed layout |
+| `make signoff` | full rebuild and sign-off of both revisions |
 
 ## Tools
 
 The project needs these installed tools: the sign-off command `signoff`
 (configured in `signoff/`), the team's synthesis, layout, simulation and
-equivalence tools, OpenROAD for pictures, KLayout for the GDS merge, Verilator
-and the IHP SG13G2 PDK under `$PDK_ROOT`. `tools/` holds every file that names
-the team's tools, with their versions and which tool runs each step.
+equivalence tools, OpenROAD for pictures and view parasitics, KLayout for the
+GDS merge, Verilator and the IHP SG13G2 PDK under `$PDK_ROOT`. `tools/` holds
+every file that names the team's tools, with their versions and which tool
+runs each step.
 
 ## Documents
 
-- `doc/specification.rst`: operation, arithmetic, units, memories, clocking, floorplan and budgets
+- `doc/specification.rst`: operation, arithmetic, interpolation, units, memories, clocking, floorplan and budgets
 - `doc/interface.rst`: ports, records, status, replay, register ring, registers, shared resources and resets
+- `doc/integration.rst`: pins, supplies, clocks, resets, scan, constraints and open items for chip integration
 - `doc/design_review.rst`: review findings, their fixes and the runs that cover them
 - `runs/runs.rst`: the table of runs, with a record of each run that decided something
