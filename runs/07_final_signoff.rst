@@ -83,3 +83,10 @@ final, so no run has caught it. The fifth is new:
    * - 106
      - ``interpolator.near_hold`` loses its reset
      - A core reset during the neighbour reads then leaves the energy port held, so a ring read of an energy word before the next search would never be answered. The final's bench now reads an energy word right after each core reset that it applies across the interpolation.
+
+In a copy of the final sources with that reset removed, the interrupts part
+(``+test=interrupts +seed=12``) failed with ``no response to a read of
+00001123`` after the first such reset, and the unchanged copy passed. The
+bench run of all 12 runs passed again with the added read
+(``--only lock,design,bench``).
+
