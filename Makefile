@@ -125,3 +125,4 @@ ci:
 	$(MAKE) REVISION=final equiv-placed
 	$(MAKE) REVISION=final early
 	$(MAKE) REVISION=final xcheck
+	$(MAKE) REVISION=final scan-check
