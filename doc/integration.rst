@@ -335,26 +335,40 @@ chains shift.
 
 Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. No chain mixes the
 clocks, and none ends on the first stage of a synchronizer. The lengths are
-those that scan stitching reported for the base revision.
+those that scan stitching reported for each revision.
 
 .. list-table::
    :header-rows: 1
 
    * - Chain
      - Clock
-     - Length (flip-flops)
+     - Base (flip-flops)
+     - Final (flip-flops)
    * - 0
      - ``core_clk``
      - 1,646
-   * - 1 to 6
+     - 1,717
+   * - 1 and 2
      - ``core_clk``
      - 1,647 each
+     - 1,718 each
+   * - 3
+     - ``core_clk``
+     - 1,647
+     - 1,717
+   * - 4 to 6
+     - ``core_clk``
+     - 1,647 each
+     - 1,718 each
    * - 7
      - ``ring_clk``
      - 125
+     - 125
 
-The chains hold all 11,653 flip-flops. The longest takes 1,647 shift cycles,
-65.9 us at 25 MHz.
+The chains hold all 11,653 flip-flops of the base and all 12,149 of the
+final. The longest takes 1,647 shift cycles in the base (65.9 us at 25 MHz)
+and 1,718 in the final (68.7 us). The tester's patterns therefore differ
+between the revisions.
 
 Memory test
 ~~~~~~~~~~~
