@@ -90,3 +90,57 @@ In a copy of the final sources with that reset removed, the interrupts part
 bench run of all 12 runs passed again with the added read
 (``--only lock,design,bench``).
 
+Final bench checks seen to fail
+-------------------------------
+
+Each new check of the final's bench and model failed once on a bad copy
+(scratch builds of the final sources, ``+test=<part> +seed=12``, or the
+model on its case files):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Run
+     - First failure
+   * - timing zero rule without the lowest-offset test
+     - stale
+     - ``handoff record ...00008000, model ...00000000`` (the stale word gives -2048)
+   * - a ring read during the neighbour reads answered failed
+     - neighbours
+     - ``energy read of 0000117f failed after the window closed``
+   * - lower bin not wrapping below bin 0
+     - bins
+     - ``handoff record e17c8766...08000000, model c0d03352...002a0000``
+   * - lower saturation gives +2047
+     - edges
+     - ``tie with the lower bin: frequency fraction 2047, expected -2048``
+   * - a loss-of-lock record during the interpolation starts a coast
+     - interrupts
+     - ``meas_ready high 1 cycles after a record taken in idle or track``
+   * - the bench pulls the ring reset instead of the core reset
+     - interrupts
+     - ``handoff after a core reset 16 cycles after the window``
+   * - the bench arms the model one sample late
+     - stale
+     - ``lowest offset 101, expected 100``
+   * - a first header too weak to leave a larger stale word
+     - stale
+     - ``no larger stale word below the peak``
+   * - the read sweep started 25 cycles late
+     - neighbours
+     - ``no energy read met the open window, so the sweep starts too late``
+   * - model clamp test ``>`` for ``>=``
+     - ``fraction.txt``
+     - ``line 14: fraction ... got ...800 expected ...7ff``
+   * - model lowest-offset rule ``<`` for ``<=``
+     - ``engine_stale.txt``
+     - ``line 311: timing fraction got ...800 expected ...000``
+   * - model upper bin not wrapping past 7
+     - ``fraction.txt``
+     - ``line 469: frequency fraction got ...7ff expected ...eec``
+
+A zero denominator changed to saturate was caught by no bench run: in the
+block a neighbour never exceeds the peak, so a zero denominator comes only
+with a zero numerator, and the change shows only in ``fraction.txt``.
+
