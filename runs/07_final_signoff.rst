@@ -140,7 +140,9 @@ model on its case files):
      - ``fraction.txt``
      - ``line 469: frequency fraction got ...7ff expected ...eec``
 
-A zero denominator changed to saturate was caught by no bench run: in the
-block a neighbour never exceeds the peak, so a zero denominator comes only
-with a zero numerator, and the change shows only in ``fraction.txt``.
+A zero denominator changed to saturate in the RTL was caught by no bench
+run, and is listed as a weakness: in the block a neighbour never exceeds the
+peak, so a zero denominator comes only with a zero numerator and the change
+shows at no pin. The model's rule, with chosen words, is checked by
+``fraction.txt``.
 
