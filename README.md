@@ -41,7 +41,7 @@ column names another run. Both runs are on the layouts built from commit
 | band density after placement | below about 70% | 62.9% | 66.4% | `make check-floorplan` |
 | DRC (main rules), LVS, antennas, routing | clean | clean | clean | sign-off |
 | coverage, lines and branches | 90% | 99.09%, 98.84% | 99.26%, 99.02% | sign-off |
-| mutants, all and control | 85%, 70% | 28 of 30, 17 of 20 | 29 of 30, 16 of 20 | sign-off |
+| mutants, all and control | 85%, 70% | 28 of 30, 17 of 20 | 29 of 30, 17 of 20 | release run (`runs/08_release.rst`) |
 
 | Size | Base | Final |
 |---|---|---|
@@ -55,6 +55,11 @@ estimate's budget (`runs/01_first_synthesis.rst`), and the final's adds the
 interpolation.
 
 ## Status
+
+Release 1.0 is commit `6e1ad92`, tagged `v1.0`. Its release run from a clean
+checkout (`make signoff SIGNOFF_FLAGS=--release`) ended in `SIGNOFF PASS
+galium_acq: 30 passed` and `SIGNOFF PASS galium_acq_final: 31 passed`, with
+nothing open (`runs/08_release.rst`).
 
 Both revisions are signed off: the whole sign-off runs ended in `SIGNOFF PASS
 galium_acq: 30 passed` and `SIGNOFF PASS galium_acq_final: 30 passed`, and
