@@ -180,3 +180,12 @@ the macros, as the specification defines it, from ``make utilization``.
      - 0
      - 53.6% synthesized, 59.6% routed
      - 07_final_signoff
+   * - release 1.0, clean checkout
+     - SIGNOFF PASS (release)
+     - +0.149 base, +0.056 final
+     - 0
+     - +0.031 base, +0.016 final
+     - 0
+     - 0
+     - 56.4% and 59.6% routed
+     - 08_release
