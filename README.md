@@ -97,9 +97,8 @@ command, the reference model's cases, the base's flow through placement with
 its own checks, the equivalence check of the placed netlist, the early
 sign-off, the four-state reset check and the scan shift check; then the
 final's bench through the sign-off command, its model cases, and its flow
-through placement on the base's floorplan with the same checks. Without the
-final's scan shift check it took about 14 minutes from a clean clone at 6
-jobs. `make signoff`
+through placement on the base's floorplan with the same checks. `.ci/run`
+took about 10 minutes from a clean clone at the default 8 jobs. `make signoff`
 rebuilds both revisions from a clean checkout to GDS and views, runs the
 project's own checks and the whole sign-off of each, the base first.
 
