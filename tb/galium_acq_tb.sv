@@ -1803,6 +1803,56 @@ module galium_acq_tb;
     rec_queue.push_back({32'($urandom), 32'($urandom), 32'($urandom) & ~32'h1});
   endtask
 
+  // core reset while the peak result is valid
+  task automatic core_reset_at_peak();
+    int headers;
+    int failed;
+    int falls;
+    longint window;
+    longint limit;
+    logic [3:0] previous;
+
+    headers = 1 + $urandom_range(0, 1);
+    failed = $urandom_range(0, 1);
+    set_headers(headers, 4, 4, 3);
+    wait_frame(frame_now() + 2);
+    window = coast_first_window(frame_now() + 1);
+    fade(frame_now() + 1, window + longint'(headers * failed));
+    limit = header_at(window + headers) + frame_len_sig;
+    falls = 0;
+    previous = status;
+    while (falls < headers && n_acc < limit) begin
+      @(core_tick);
+      if (previous[2] === 1'b1 && status[2] === 1'b0) falls++;
+      previous = status;
+    end
+    if (falls < headers) begin
+      fail($sformatf("search of %0d headers saw %0d window ends", headers, falls));
+      return;
+    end
+
+    // the result is valid from the third edge after the window flag falls until the control takes it
+    cycles(3);
+    if (status !== 4'b0010 || handoff_valid !== 1'b0) fail($sformatf("status %b before the reset at the peak result", status));
+    core_reset_assert();
+    core_release_at = core_cycle + longint'($ceil(160.0 / period_ns));
+    after_core_release_access();
+    while (core_in_reset) @(core_tick);
+
+    for (int k = 0; k < 200; k++) begin
+      @(core_tick);
+      if (status !== 4'h0 || handoff_valid !== 1'b0 || replay_tvalid !== 1'b0) begin
+        fail($sformatf("status %b, handoff_valid %b, replay_tvalid %b %0d cycles after a reset at the peak result",
+                       status, handoff_valid, replay_tvalid, k + 1));
+        break;
+      end
+    end
+    reg_check(ADDR_STATUS);
+    reg_check(ADDR_PEAK);
+    reg_check(ADDR_PEAK_ENERGY);
+    bring_up();
+  endtask
+
   task automatic test_resets();
     watchdog_us = 9000.0;
     fork
@@ -1855,6 +1905,7 @@ module galium_acq_tb;
     after_core_release_access();
     while (core_in_reset) @(core_tick);
     bring_up();
+    core_reset_at_peak();
 
     // core reset during a replay, then a frame length below the clamp
     tready_percent = 20;
