@@ -8,6 +8,11 @@ at those ports and in the registers, so that the block can be verified from
 it. The arithmetic that produces the handoff record is given in the
 specification (Signal path and Predictor sections).
 
+The ports, records and registers are the same in the base revision, the
+final revision as released in release 1.0 and the final revision with
+ECO 1. Where their behaviour differs the revision is named, and the final
+revision without qualification means release 1.0 and ECO 1 alike.
+
 Ports
 -----
 
@@ -15,7 +20,7 @@ Every input is registered in the first flip-flop stage after its pin, with
 one exception: ``replay_tready`` drives the replay's handshake logic directly,
 as AXI4-Stream expects, within its input budget. Every output is driven
 straight from a flip-flop. The block has 307 signal
-pins in both revisions.
+pins in every revision.
 
 .. list-table::
    :header-rows: 1
@@ -191,6 +196,26 @@ reacts to where the record falls in the sample stream only at the coast
 entry, and a record should therefore reach the block at least 64 samples away
 from the points named in the specification's Coast entry section.
 
+A record whose timing lies far from the sample count is a fault of the
+demodulator, and it shows at the next coast entry. In the final revision with
+ECO 1 the first window of every coast is armed at its arm point and never
+after it. That point lies at most 2,048 + *L* samples after the sample count
+at the entry, with *L* the frame length. Only a record far behind the sample
+count can move it later. The predictor then steps forward one frame every 8
+cycles, and the arm point lies less than 256 + *L* samples ahead of the sample
+count when the stepping ends. A coast whose restored seed point lies more than
+2,048 + *L* samples after the count at the entry ends as lost without a
+window. About 125 cycles after the entry ``status`` bit 3 rises and the engine
+is back in idle, where the next locked record starts tracking.
+
+In the base revision and release 1.0 a record far behind can leave the first
+window armed late. Armed more than about 510 samples late, its lanes stay
+busy and ``status`` bit 2 stays high until the sample index comes round,
+2\ :sup:`24` samples (about 122 ms) later. A record far ahead leaves the
+engine coasting with no window, no search and no timeout until the sample
+index reaches the arm point, up to 2\ :sup:`23` samples (61 ms) later, and
+every record is dropped meanwhile.
+
 Handoff record
 --------------
 
@@ -266,7 +291,7 @@ Status
      - a search window is open, from its arm sample until its energies are written
    * - 3
      - ``lost``
-     - the last coast ended after the search limit without detection; cleared when a locked record starts tracking
+     - the last coast ended after the search limit without detection, or (final revision with ECO 1) at its entry because its restored seed point lay more than 2,048 + *L* samples ahead; cleared when a locked record starts tracking
 
 All four bits are low during a core reset and in the idle state after reset.
 
@@ -362,6 +387,15 @@ read by the engine at defined points: the header count, threshold and window
 shift when a search starts, and the search limit and look-back at the coast
 entry. A write during a search therefore applies to the next one. Writes are
 idempotent and no register clears on read.
+
+In the final revision with ECO 1 the predictor latches the frame length at
+the start of each command, so a write of ``FRAME_LEN`` applies to whole
+commands. A coast entry restores and predicts with the length at the entry,
+and each later prediction uses the length at its own start. The base
+revision and release 1.0 read the register at every step that uses it, so a
+write in the middle of a prediction can split one frame between two lengths,
+and at a coast entry it can arm the first window late. The missing-record
+timeout follows the register at once in every revision.
 
 .. list-table::
    :header-rows: 1
@@ -464,6 +498,9 @@ follows.
    * - register
      - a ring write and the engine's latching at a search start in the same cycle
      - the search latches the old value; the write applies from the next search
+   * - ``FRAME_LEN``
+     - a ring write and a predictor command in progress
+     - with ECO 1 the command keeps the length latched at its start and the write applies from the next command; in the base revision and release 1.0 the command can use both values
    * - measurement input
      - records outside tracking
      - accepted and dropped, so a loss-of-lock record held back during a coast cannot start a second coast

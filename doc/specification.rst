@@ -19,6 +19,13 @@ ring at 25 MHz. The ports, records, registers and reset behaviour are given
 in the interface document. This document gives the operation, the arithmetic,
 the units, the memories, the clocking and the floorplan.
 
+The base revision is described throughout. The final revision adds the peak
+interpolation and a later handoff seed, and it was released in release 1.0.
+ECO 1 then changed the final revision's coast entry so that no window is
+armed late, and the final revision with ECO 1 is signed off as
+``galium_acq_final_eco1``. Where the final revision is named without
+qualification, the text holds for release 1.0 and for ECO 1 alike.
+
 Operation
 ---------
 
@@ -26,7 +33,7 @@ The engine has three states: idle, track and coast. Searches and the handoff
 take place inside coast.
 
 Idle
-   The state after a core reset and after a lost search. Records are
+   The state after a core reset and after a lost coast. Records are
    accepted, and unlocked ones are dropped. The first locked record
    initializes the predictor from its measurement and starts tracking. There
    is no timeout in idle, so the engine waits for the demodulator's own first
@@ -45,7 +52,9 @@ Coast
    compared with the threshold. Above it the engine hands off, and below it
    the next search starts at the next header. After the configured number of
    searches without a detection the engine sets the lost status bit and
-   returns to idle.
+   returns to idle. The final revision with ECO 1 also ends a coast as lost
+   at its entry when the restored state lies too far ahead (see Coast
+   entry).
 
 Handoff
    The detected peak is a measurement of frequency and timing. The predictor
@@ -65,7 +74,12 @@ starting point.
 
 Records that arrive outside track are accepted and dropped. The header count,
 threshold and window shift are latched when a search starts, and the search
-limit and look-back when a coast starts.
+limit and look-back when a coast starts. In the final revision with ECO 1
+every predictor command also latches the frame length at its start, so a
+ring write of ``FRAME_LEN`` applies to whole commands. A coast entry restores
+and predicts with the length at the entry, and each later prediction uses
+the length at its own start. The base revision and release 1.0 read the
+length at every micro-operation that uses it.
 
 Frames and scheduling
 ~~~~~~~~~~~~~~~~~~~~~
@@ -102,18 +116,121 @@ is scored.
 Coast entry
 ~~~~~~~~~~~
 
-At the coast entry the predictor restores its snapshot and then predicts
-frame by frame until the seed point of the frame lies at least 2,048 samples
-after the sample count at the entry. That frame gets the first window. The
-restore takes about 115 cycles and each prediction eight more, so the margin
-covers about 240 predictions at one sample per cycle. That is more than the
-longest restore in normal use, which is a coast from the interval after a
-handoff back to the snapshot before the previous fade (at most 63 frames of
-look-back plus 60 frames of searching). A restore point further back, or a
-record whose timing is far from the sample count, can leave the first window
-armed late, and its first offsets are then scored on a delay line that is not
-yet full. The frame length is at least 2,048 samples, so every later frame's
-seed point is ahead of the predictor.
+At the coast entry the engine takes the sample count *E*, the index of the
+next sample, and the predictor restores its snapshot. It then predicts frame
+by frame until the seed point of the frame passes the coast target test, and
+that frame gets the first window. Its first term, in every revision, asks
+for a seed point at least 2,048 samples after *E*. Distances are signed
+24-bit differences, modulo 2\ :sup:`24` over half the index range, and the
+window shift in the test is the one latched at the entry, which the first
+search uses.
+
+The final revision with ECO 1 adds a second term. The seed point must also lie
+at least *K* = 256 samples (``COAST_MARGIN``) ahead of the live sample count,
+which is *E* plus the number of valid samples taken since the entry. The test
+is made in two steps. The ALU forms the distance from *E* and sets the flag
+from the first term. In the next cycle, with the distance in its register, the
+flag stays set only if the distance less the samples taken since the entry is
+at least *K*. The loop's jump reads the flag three cycles after the ALU step,
+when it holds both terms. The jump after the first test reads the first term
+alone, because there the second follows from the first. At most 28 samples
+have arrived by then, and a seed point 2,048 samples after *E* therefore lies
+at least 2,020 samples ahead of the live count. The second term is built from
+registers of its own beside the sequencer and stays off the multiplier's
+operand path, which holds the final revision's smallest setup slack.
+
+A test is counted at the cycle in which the live count is compared. The first
+test comes 29 cycles after the entry when a snapshot is restored and 14 when
+none is. The first loop test follows 7 cycles later and each further one 8
+cycles after the one before, one per prediction. With a restore the test after
+*n* predictions thus comes 28 + 8\ *n* cycles after the entry. After the test
+that ends the loop the command needs the following steps before the window can
+be armed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step after the last test
+     - Cycles
+   * - jump, covariance and frame count of all passes
+     - 10
+   * - first gain division, beside the seed extrapolation (seed sent to the NCO in cycle 33)
+     - 27
+   * - second gain division
+     - 27
+   * - third gain division and end of the command
+     - 29
+   * - hand-over to the control and arm point loaded
+     - 3
+   * - total (95 after the first test)
+     - 96
+
+The first window is therefore ready 124 + 8\ *n* cycles after the entry, and
+it is armed on time when the sample count has not passed its arm point by
+then. Each gain division takes 26 cycles from its start to its quotient.
+
+In the base revision and release 1.0 the test has the first term alone. At one
+sample per cycle the window is then on time for up to 240 predictions, since
+124 + 8 x 240 = 2,044 cycles fit within the 2,048 samples. The longest restore
+in normal use needs about 155, an estimate that adds up to 63 frames of
+look-back, 15 frames of missing-record timeout before the first coast, 60
+frames of searching (15 searches of four headers), 15 frames of timeout after
+a handoff whose demodulator does not lock, and the frame or two that bring the
+seed point 2,048 samples ahead. The coast after that timeout restores the
+snapshot taken before the previous fade, the furthest restore point in normal
+use.
+
+A measurement record whose timing is far from the sample count is a fault of
+the demodulator, but it reaches the block through its ports. In the base
+revision and release 1.0 it misplaces the first window as follows:
+
+- A record far enough behind the sample count needs more than 240 predictions,
+  and the first window is armed late. A window armed late by less than about
+  510 samples scores its first offsets on a delay line that is not yet full,
+  or, later still, leaves them with the sums of the previous search. A window
+  armed more than about 510 samples late has no offset in range. Its lanes
+  stay busy until the 24-bit sample index comes round, 2\ :sup:`24` samples
+  (about 122 ms) later, and the search then scores samples that have nothing
+  to do with the prediction.
+- A record far ahead, by up to 2\ :sup:`23` samples (61 ms), passes the first
+  test at once. The engine then waits for the arm point in the coast state
+  with no search and no timeout, and drops every record meanwhile.
+- A ring write of ``FRAME_LEN`` inside a prediction pass can split it,
+  because the timing state and the test's distance read the length two
+  cycles apart. The test can then pass a frame whose seed point lies behind
+  the live count, and the window is armed late in the same way.
+
+With ECO 1 no window is armed late. Each prediction moves the seed point by
+*L* >= 2,048 samples while the live count moves by at most 8, so the loop
+always ends, and the test that ends it leaves at least *K* samples before the
+arm point. A pass can no longer be split, because the frame length is latched
+for the whole command.
+
+*K* is bounded on both sides. It must cover every sample that can arrive
+between the test and the arm, which gives *K* >= 96 at one sample per cycle.
+It must also leave the first term binding in every normal coast, so that each
+chooses the same frame as release 1.0. At the test after *n* predictions at
+most 27 + 8\ *n* samples have arrived since the entry, and a seed point that
+passes the first term lies at least 2,021 - 8\ *n* samples ahead of the live
+count. For the longest normal restore of about 155 predictions this gives *K*
+<= 781. *K* = 256 leaves 160 samples of margin at the arm and 525 on the entry
+term for that restore.
+
+In normal use the seed point at the first test lies less than *L* + 256
+samples after *E*, because the restored frame is at most one frame after a
+header that came before the entry. A first seed point more than 2,048 + *L*
+samples after *E* therefore comes only from a record far ahead of the sample
+count. The final revision with ECO 1 then finishes the command, sets the lost
+status bit and returns to idle without arming a window, about 125 cycles after
+the entry.
+
+The first arm point of a coast with ECO 1 lies at most 2,048 + *L* samples
+after *E*, unless a record far behind keeps the predictor stepping for more
+than about 220 predictions. It then lies less than *K* + *L* samples ahead of
+the live count at the last test.
+
+The frame length is at least 2,048 samples, so every later frame's seed point
+is ahead of the predictor.
 
 Snapshots
 ~~~~~~~~~
@@ -403,11 +520,15 @@ confined to one segment gives equal energies in bins 7, 0 and 1, and so a zero
 denominator and a zero fraction.
 
 The timing fraction is zero when *o* is 0 or 255, and when *o* is at or below
-the lowest offset written in the last header. A window that is armed late
-never scores its first offsets, which keep the sums of the previous search,
-so a neighbour there must not be used. Every lane writes the same offsets,
-so the lane of bin 2, which stands in the band, records that lowest offset at
-the first write of the last header.
+the lowest offset written in the last header. Every lane writes the same
+offsets, so the lane of bin 2, which stands in the band, records that lowest
+offset at the first write of the last header. In release 1.0 a window armed
+late can leave its first offsets unscored, with the sums of the previous
+search, so a neighbour there must not be used. With ECO 1 no window is armed
+late, the lowest written offset is always 0 when the interpolation starts,
+and the rule reduces to the offset-0 rule. The rule's logic is kept
+unchanged, and the RTL assertion ``lowest_offset_zero`` holds that the
+lowest written offset is 0 at the interpolation's start.
 
 The two quotients are formed side by side in two serial dividers of one bit
 per cycle. The fractions correct the measurement of the handoff:
@@ -569,7 +690,8 @@ sample is never later than ``handoff_valid``.
 The seed applies to the sample *d* samples after the window's last sample,
 with *d* = 64 in the base revision and 88 in the final one, so the latency is
 that delay plus the derotator's pipeline. The final revision moves the seed
-point later by the time its neighbour reads and quotients take. The probe of
+point later by the time its neighbour reads and quotients take, and ECO 1
+leaves the handoff sequence unchanged. The probe of
 ``make latency`` measures each step in the workload run of each revision's
 bench (``test=workload,seed=1``, the same on every handoff):
 
