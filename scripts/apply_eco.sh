@@ -1,19 +1,26 @@
 #!/bin/bash
-# final revision sources: the base's rtl, model, tb and tests with eco/*.patch applied in name order;
-# files whose content is unchanged keep their dates, so nothing downstream reruns for them
+# sources of a later level: the base's rtl, model, tb and tests with the level's patches applied in
+# order, the final revision's (eco/final-*.patch) and then, for ECO 1, eco/eco1-*.patch; files whose
+# content is unchanged keep their dates, so nothing downstream reruns for them
 set -euo pipefail
 dest=$1
+level=${2:-final}
+case $level in
+  final) patches=(eco/final-*.patch) ;;
+  eco1) patches=(eco/final-*.patch eco/eco1-*.patch) ;;
+  *) echo "unknown level $level" >&2; exit 1 ;;
+esac
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
 cp -r rtl model tb tests "$work"/
-for patch_file in eco/*.patch; do
-  [ -s "$patch_file" ] || continue
+for patch_file in "${patches[@]}"; do
+  [ -s "$patch_file" ] || { echo "missing or empty patch $patch_file" >&2; exit 1; }
   patch -d "$work" -p1 -s --no-backup-if-mismatch --forward < "$patch_file"
 done
 
 mkdir -p "$dest"
 changes=$(rsync -rc --delete --itemize-changes --exclude .applied "$work"/ "$dest"/)
 if [ -n "$changes" ] || [ ! -f "$dest/.applied" ]; then
-  sha1sum eco/*.patch > "$dest/.applied"
+  sha1sum "${patches[@]}" > "$dest/.applied"
 fi
