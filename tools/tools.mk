@@ -29,6 +29,16 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 	  || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
 
+# the logic that ECO 1 adds to the final revision's routed database, on its own
+ECO_PATCH_DIR = build/$(BUILD_NAME)/patch
+ECO_PATCH_NETLIST = $(ECO_PATCH_DIR)/eco1_patch.v
+
+$(ECO_PATCH_NETLIST): flow/eco1/patch_logic.sv flow/eco1/patch_logic.sdc tools/synth.tcl
+	mkdir -p $(ECO_PATCH_DIR)
+	echo flow/eco1/patch_logic.sv > $(ECO_PATCH_DIR)/files.f
+	$(SYNTH) top eco1_patch files $(ECO_PATCH_DIR)/files.f sdc flow/eco1/patch_logic.sdc out $(ECO_PATCH_DIR) \
+	  > $(ECO_PATCH_DIR)/synth.log 2>&1 || { tail -40 $(ECO_PATCH_DIR)/synth.log; exit 1; }
+
 .PHONY: synth synth-hierarchy equiv
 synth: $(SYNTH_NETLIST)
 
