@@ -3,7 +3,9 @@ TOP := galium_acq
 SIGNOFF := signoff
 JOBS ?= 8
 
-# the base revision, or the final one, whose sources are the base's with eco/*.patch applied
+# the base revision; the final one, whose sources are the base's with eco/final-*.patch applied; or
+# the final revision with ECO 1, whose sources add eco/eco1-*.patch and whose layout is a change of
+# the final revision's routed database
 REVISION ?= base
 ifeq ($(REVISION),base)
 BUILD_NAME := galium_acq
@@ -11,27 +13,34 @@ DESIGN_JSON := design.json
 else ifeq ($(REVISION),final)
 BUILD_NAME := galium_acq_final
 DESIGN_JSON := designs/galium_acq_final.json
+else ifeq ($(REVISION),eco1)
+BUILD_NAME := galium_acq_final_eco1
+DESIGN_JSON := designs/galium_acq_final_eco1.json
 else
-$(error REVISION must be base or final)
+$(error REVISION must be base, final or eco1)
 endif
 BUILD := build/$(BUILD_NAME)
 CONFIG := signoff/$(BUILD_NAME).toml
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 
-# final sources, rewritten only where their content changes
+# patched sources, rewritten only where their content changes
 FINAL_SRC := build/galium_acq_final/src
-.PHONY: final-src
+ECO1_SRC := build/galium_acq_final_eco1/src
+PATCHED_SRC := $(if $(filter final,$(REVISION)),$(FINAL_SRC),$(if $(filter eco1,$(REVISION)),$(ECO1_SRC)))
+.PHONY: final-src eco1-src
 final-src:
-	scripts/apply_eco.sh $(FINAL_SRC)
+	scripts/apply_eco.sh $(FINAL_SRC) final
+eco1-src:
+	scripts/apply_eco.sh $(ECO1_SRC) eco1
 
-ifeq ($(REVISION),final)
-$(FINAL_SRC)/.applied: FORCE
-	scripts/apply_eco.sh $(FINAL_SRC)
-$(RTL): $(FINAL_SRC)/.applied ;
+ifneq ($(PATCHED_SRC),)
+$(PATCHED_SRC)/.applied: FORCE
+	scripts/apply_eco.sh $(PATCHED_SRC) $(REVISION)
+$(RTL): $(PATCHED_SRC)/.applied ;
 endif
 
-.PHONY: all model bench ci signoff signoff-revision clean check-placed equiv-placed early
+.PHONY: all model bench ci signoff signoff-revision signoff-eco clean check-placed equiv-placed early
 
 all: model bench
 
@@ -44,7 +53,7 @@ all: model bench
 -include flow/utilization.mk
 
 # reference model on its own cases
-SOURCE_ROOT := $(if $(filter final,$(REVISION)),$(FINAL_SRC),.)
+SOURCE_ROOT := $(or $(PATCHED_SRC),.)
 MODEL_DIR := build/model/$(BUILD_NAME)
 MODEL_SOURCES := $(SOURCE_ROOT)/model/acq_model_pkg.sv $(SOURCE_ROOT)/model/acq_model_run.sv
 
@@ -55,8 +64,8 @@ $(MODEL_DIR)/acq_model_run: $(MODEL_SOURCES)
 	mkdir -p $(MODEL_DIR)
 	verilator --binary --timing -j 2 --top-module acq_model_run -Mdir $(MODEL_DIR) -o acq_model_run $^
 
-ifeq ($(REVISION),final)
-$(MODEL_SOURCES): $(FINAL_SRC)/.applied ;
+ifneq ($(PATCHED_SRC),)
+$(MODEL_SOURCES): $(PATCHED_SRC)/.applied ;
 endif
 
 # testbench on the RTL, as sign-off runs it
@@ -90,6 +99,7 @@ early: $(BUILD)/3_3_detail_place.def
 signoff:
 	$(MAKE) REVISION=base signoff-revision
 	$(MAKE) REVISION=final signoff-revision
+	$(MAKE) REVISION=eco1 signoff-eco
 
 signoff-revision:
 	$(MAKE) model
@@ -104,8 +114,23 @@ signoff-revision:
 	$(MAKE) utilization
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS)
 
+# ECO 1 has no placement of its own: its cells join the final revision's routed layout, which the
+# sign-off's frozen check holds to, so the placed-design checks of the other levels do not apply
+signoff-eco:
+	$(MAKE) model
+	$(MAKE) gds final-picture views
+	$(MAKE) check-views check-pins
+	$(MAKE) check-clocks
+	$(MAKE) xcheck
+	$(MAKE) scan-check
+	$(MAKE) latency
+	$(MAKE) utilization
+	$(MAKE) worst-paths
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS)
+
 # what every landing runs: the base's bench with mutants and coverage and its flow through
-# placement, then the final's bench and its flow through placement on the base's floorplan
+# placement, then the final's bench and its flow through placement on the base's floorplan, then the bench
+# and model cases of the final revision with ECO 1
 ci:
 	$(SIGNOFF) run signoff/galium_acq.toml --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/ci_galium_acq
 	$(MAKE) model
@@ -126,3 +151,6 @@ ci:
 	$(MAKE) REVISION=final early
 	$(MAKE) REVISION=final xcheck
 	$(MAKE) REVISION=final scan-check
+	$(MAKE) eco1-src
+	$(SIGNOFF) run signoff/galium_acq_final_eco1.toml --only lock,design,bench -j $(JOBS) --out build/signoff/ci_galium_acq_final_eco1
+	$(MAKE) REVISION=eco1 model

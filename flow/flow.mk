@@ -42,6 +42,22 @@ timed = flow/timing.tcl $(LAYOUT_SDC)
 BASE_FLOORPLAN = build/galium_acq/2_5_pdn.odb
 BASE_FLOORPLAN_DEF = build/galium_acq/2_5_pdn.def
 
+ifeq ($(REVISION),eco1)
+# ECO 1 is a change of the final revision's routed and filled database, written as the fill stage's
+# database of its own folder, so that the final stage runs on it unchanged
+ECO_START = build/galium_acq_final/6_final.odb
+ECO_START_CHAINS = build/galium_acq_final/reports/3_2_scan_chains.rpt
+
+$(LAYOUT_DIR)/patch_cells.tcl: $(ECO_PATCH_NETLIST) $(SYNTH_NETLIST) flow/eco1/patch_cells.py
+	python3 flow/eco1/patch_cells.py $(ECO_PATCH_NETLIST) $(SYNTH_NETLIST) $@
+
+$(LAYOUT_DIR)/5_4_fill.odb: $(call stamps,flow/eco1/5_5_eco.tcl flow/setup.tcl flow/global_route.tcl $(ECO_START) \
+  $(ECO_START_CHAINS) $(LAYOUT_DIR)/patch_cells.tcl)
+	@mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
+	$(layout_env) START_DB=$(ECO_START) START_CHAINS=$(ECO_START_CHAINS) PATCH_CELLS=$(LAYOUT_DIR)/patch_cells.tcl \
+	  $(PNR) -exit flow/eco1/5_5_eco.tcl > $(LAYOUT_DIR)/logs/5_5_eco.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/5_5_eco.log; exit 1; }
+else
 ifeq ($(REVISION),final)
 # the final netlist in the base's outline, rows, macros, pins and grid
 # the router holds one design a session, so the base's database is read in a session of its own and
@@ -96,6 +112,8 @@ else
 $(eval $(call stage,5_4_fill,$(LAYOUT_DIR)/5_3_route.odb))
 endif
 
+endif
+
 layout_stages = 2_1_floorplan 2_2_scan_swap 2_3_macro_place 2_4_pin_place 2_5_pdn 3_1_global_place 3_2_scan_stitch 3_3_detail_place \
   4_1_cts 4_2_repair 4_3_hold 5_1_grt 5_2_antenna 5_3_route 5_4_fill 6_final
 layout_inputs = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(wildcard flow/*.tcl flow/*.py scripts/*.tcl) \
@@ -104,6 +122,9 @@ layout_inputs = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(wildcard flow/*.tcl flow/*.py 
 ifeq ($(REVISION),final)
 layout_inputs += $(wildcard flow/final/*.tcl) scripts/compare_floorplan.py \
   $(BASE_FLOORPLAN) $(BASE_FLOORPLAN_DEF) $(LAYOUT_DIR)/base_floorplan.tcl
+endif
+ifeq ($(REVISION),eco1)
+layout_inputs += flow/eco1/5_5_eco.tcl flow/global_route.tcl $(ECO_START) $(ECO_START_CHAINS) $(LAYOUT_DIR)/patch_cells.tcl
 endif
 $(foreach file,$(sort $(layout_inputs)),$(eval $(call stamp_rule,$(file))))
 
