@@ -4,8 +4,8 @@ SIGNOFF := signoff
 JOBS ?= 8
 
 # the base revision; the final one, whose sources are the base's with eco/final-*.patch applied; or
-# the final revision with ECO 1, whose sources add eco/eco1-*.patch and whose layout is a change of
-# the final revision's routed database
+# the final revision with ECO 1, whose sources add eco/eco1-*.patch and which is laid out on the
+# base's floorplan as the final revision is
 REVISION ?= base
 ifeq ($(REVISION),base)
 BUILD_NAME := galium_acq
@@ -40,7 +40,7 @@ $(PATCHED_SRC)/.applied: FORCE
 $(RTL): $(PATCHED_SRC)/.applied ;
 endif
 
-.PHONY: all model bench ci signoff signoff-revision signoff-eco clean check-placed equiv-placed early
+.PHONY: all model bench ci signoff signoff-revision clean check-placed equiv-placed early
 
 all: model bench
 
@@ -99,7 +99,7 @@ early: $(BUILD)/3_3_detail_place.def
 signoff:
 	$(MAKE) REVISION=base signoff-revision
 	$(MAKE) REVISION=final signoff-revision
-	$(MAKE) REVISION=eco1 signoff-eco
+	$(MAKE) REVISION=eco1 signoff-revision
 
 signoff-revision:
 	$(MAKE) model
@@ -112,20 +112,6 @@ signoff-revision:
 	$(MAKE) scan-check
 	$(MAKE) latency
 	$(MAKE) utilization
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS)
-
-# ECO 1 has no placement of its own: its cells join the final revision's routed layout, which the
-# sign-off's frozen check holds to, so the placed-design checks of the other levels do not apply
-signoff-eco:
-	$(MAKE) model
-	$(MAKE) gds final-picture views
-	$(MAKE) check-views check-pins
-	$(MAKE) check-clocks
-	$(MAKE) xcheck
-	$(MAKE) scan-check
-	$(MAKE) latency
-	$(MAKE) utilization
-	$(MAKE) worst-paths
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS)
 
 # what every landing runs: the base's bench with mutants and coverage and its flow through

@@ -9,7 +9,7 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_3_route_drc.rpt -verbose 1
 # Hold is repaired where it misses and no further: the placement's repair kept 0.05 ns in hand, and
 # padding every narrow end took about 800 cells for slack that sign-off reads as met.
 # Loads keep 15% under their limits, because sign-off's extraction reads up to 7% more capacitance.
-repair_routed_timing -setup_margin 0.2 -hold_margin -0.001 -design_args {-cap_margin 15 -slew_margin 10} \
+repair_routed_timing -setup_margin $::env(ROUTE_SETUP_MARGIN) -hold_margin -0.001 -design_args {-cap_margin 15 -slew_margin 10} \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 detailed_route -check_only -output_drc $::env(REPORTS_DIR)/5_3_route_drc.rpt
 set markers [detailed_route_num_drvs]

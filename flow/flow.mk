@@ -10,9 +10,15 @@ MAX_ROUTING_LAYER = Metal5
 # the final's added logic belongs in the band, which the plan allows up to about 70 %; at the base's
 # 0.65 it spilled into the lane channels and the strips beside the snapshot pair, which then could
 # not route
-PLACE_DENSITY = $(if $(filter final,$(REVISION)),0.70,0.65)
+# With ECO 1's logic added, global routing left two gcell edges over at both mouths of the snapshot
+# channel at 0.70 and again at 0.68; at 0.72 the band holds more of the predictor and none is over
+PLACE_DENSITY = $(if $(filter final,$(REVISION)),0.70,$(if $(filter eco1,$(REVISION)),0.72,0.65))
 
-layout_env = NUM_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) FLOW_DIR=flow \
+# setup slack that repair on routed wires aims for; the ECO level's routed layout read 0.45 ns better
+# in the flow than at sign-off, against about 0.2 ns for the others
+ROUTE_SETUP_MARGIN = $(if $(filter eco1,$(REVISION)),0.55,0.2)
+
+layout_env = ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) NUM_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) FLOW_DIR=flow \
   NETLIST=$(LAYOUT_NETLIST) FUNC_SDC=$(LAYOUT_SDC) RESULTS_DIR=$(LAYOUT_DIR) REPORTS_DIR=$(LAYOUT_DIR)/reports \
   MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) PLACE_DENSITY=$(PLACE_DENSITY)
 
@@ -42,24 +48,8 @@ timed = flow/timing.tcl $(LAYOUT_SDC)
 BASE_FLOORPLAN = build/galium_acq/2_5_pdn.odb
 BASE_FLOORPLAN_DEF = build/galium_acq/2_5_pdn.def
 
-ifeq ($(REVISION),eco1)
-# ECO 1 is a change of the final revision's routed and filled database, written as the fill stage's
-# database of its own folder, so that the final stage runs on it unchanged
-ECO_START = build/galium_acq_final/6_final.odb
-ECO_START_CHAINS = build/galium_acq_final/reports/3_2_scan_chains.rpt
-
-$(LAYOUT_DIR)/patch_cells.tcl: $(ECO_PATCH_NETLIST) $(SYNTH_NETLIST) flow/eco1/patch_cells.py
-	python3 flow/eco1/patch_cells.py $(ECO_PATCH_NETLIST) $(SYNTH_NETLIST) $@
-
-$(LAYOUT_DIR)/5_4_fill.odb: $(call stamps,flow/eco1/5_5_eco.tcl flow/setup.tcl flow/global_route.tcl $(ECO_START) \
-  $(ECO_START_CHAINS) $(LAYOUT_DIR)/patch_cells.tcl)
-	@mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
-	$(layout_env) START_DB=$(ECO_START) START_CHAINS=$(ECO_START_CHAINS) PATCH_CELLS=$(LAYOUT_DIR)/patch_cells.tcl \
-	  $(PNR) -exit flow/eco1/5_5_eco.tcl > $(LAYOUT_DIR)/logs/5_5_eco.log 2>&1 \
-	  || { tail -20 $(LAYOUT_DIR)/logs/5_5_eco.log; exit 1; }
-else
-ifeq ($(REVISION),final)
-# the final netlist in the base's outline, rows, macros, pins and grid
+ifneq ($(filter final eco1,$(REVISION)),)
+# the final netlist, or the final revision with ECO 1, in the base's outline, rows, macros, pins and grid
 # the router holds one design a session, so the base's database is read in a session of its own and
 # handed to the stages as a Tcl record; the DEF with the grid must match the base's, or the stage fails
 $(LAYOUT_DIR)/base_floorplan.tcl: $(call stamps,flow/final/read_base.tcl $(BASE_FLOORPLAN))
@@ -105,13 +95,46 @@ $(eval $(call stage,4_3_hold,$(LAYOUT_DIR)/4_2_repair.odb $(tree_timed)))
 $(eval $(call stage,5_1_grt,$(LAYOUT_DIR)/4_3_hold.odb $(tree_timed) flow/global_route.tcl))
 $(eval $(call stage,5_2_antenna,$(LAYOUT_DIR)/5_1_grt.odb $(tree_timed) flow/global_route.tcl))
 $(eval $(call stage,5_3_route,$(LAYOUT_DIR)/5_2_antenna.odb $(tree_timed)))
-ifeq ($(REVISION),final)
+ifneq ($(filter final eco1,$(REVISION)),)
 # the final's fill stage first repairs the clock pin slew of a few leaves on the routed database
 $(eval $(call final_stage,5_4_fill,$(LAYOUT_DIR)/5_3_route.odb $(tree_timed) flow/global_route.tcl))
 else
 $(eval $(call stage,5_4_fill,$(LAYOUT_DIR)/5_3_route.odb))
 endif
 
+
+ifeq ($(REVISION),eco1)
+# ECO 1 as a change of the final revision's routed and filled database, in a folder of its own. It
+# routes clean but misses setup (the ECO 1 run record), so the ECO level is laid out in full on the
+# base's floorplan instead, as the final revision is; this stage stays for that record.
+IN_PLACE_DIR = build/galium_acq_final_eco1_in_place
+ECO_START = build/galium_acq_final/6_final.odb
+ECO_START_CHAINS = build/galium_acq_final/reports/3_2_scan_chains.rpt
+
+$(IN_PLACE_DIR)/patch_cells.tcl: $(ECO_PATCH_NETLIST) $(SYNTH_NETLIST) flow/eco1/patch_cells.py
+	python3 flow/eco1/patch_cells.py $(ECO_PATCH_NETLIST) $(SYNTH_NETLIST) $@
+
+$(IN_PLACE_DIR)/5_4_fill.odb: $(call stamps,flow/eco1/5_5_eco.tcl flow/setup.tcl flow/global_route.tcl $(ECO_START) \
+  $(ECO_START_CHAINS) $(IN_PLACE_DIR)/patch_cells.tcl)
+	@mkdir -p $(IN_PLACE_DIR)/logs $(IN_PLACE_DIR)/reports
+	$(layout_env) RESULTS_DIR=$(IN_PLACE_DIR) REPORTS_DIR=$(IN_PLACE_DIR)/reports START_DB=$(ECO_START) START_CHAINS=$(ECO_START_CHAINS) PATCH_CELLS=$(IN_PLACE_DIR)/patch_cells.tcl \
+	  $(PNR) -exit flow/eco1/5_5_eco.tcl > $(IN_PLACE_DIR)/logs/5_5_eco.log 2>&1 \
+	  || { tail -20 $(IN_PLACE_DIR)/logs/5_5_eco.log; exit 1; }
+
+$(IN_PLACE_DIR)/6_final.odb: $(IN_PLACE_DIR)/5_4_fill.odb flow/6_final.tcl
+	$(layout_env) RESULTS_DIR=$(IN_PLACE_DIR) REPORTS_DIR=$(IN_PLACE_DIR)/reports $(PNR) -exit flow/6_final.tcl \
+	  > $(IN_PLACE_DIR)/logs/6_final.log 2>&1 || { tail -20 $(IN_PLACE_DIR)/logs/6_final.log; exit 1; }
+
+# the patch's predictor group and its surroundings, for the run record
+$(IN_PLACE_DIR)/reports/eco_region.png: $(IN_PLACE_DIR)/6_final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) PICTURE_DEF=$(IN_PLACE_DIR)/6_final.def \
+	  PICTURE=$@ PICTURE_AREA="1850 380 2250 780" PICTURE_WIDTH=600 \
+	  $(OPENROAD) -exit -no_init flow/picture.tcl > $(IN_PLACE_DIR)/logs/picture_zoom.log 2>&1 \
+	  || { tail -20 $(IN_PLACE_DIR)/logs/picture_zoom.log; exit 1; }
+
+.PHONY: eco1-in-place
+eco1-in-place: $(IN_PLACE_DIR)/6_final.odb $(IN_PLACE_DIR)/reports/eco_region.png
+	head -4 $(IN_PLACE_DIR)/reports/6_final_timing.rpt
 endif
 
 layout_stages = 2_1_floorplan 2_2_scan_swap 2_3_macro_place 2_4_pin_place 2_5_pdn 3_1_global_place 3_2_scan_stitch 3_3_detail_place \
@@ -119,12 +142,12 @@ layout_stages = 2_1_floorplan 2_2_scan_swap 2_3_macro_place 2_4_pin_place 2_5_pd
 layout_inputs = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(wildcard flow/*.tcl flow/*.py scripts/*.tcl) \
   $(foreach stage,$(layout_stages),$(LAYOUT_DIR)/$(stage).odb) \
   $(LAYOUT_DIR)/3_3_detail_place.def $(LAYOUT_DIR)/6_final.def
-ifeq ($(REVISION),final)
+ifeq ($(REVISION),eco1)
+layout_inputs += flow/eco1/5_5_eco.tcl $(ECO_START) $(ECO_START_CHAINS) $(IN_PLACE_DIR)/patch_cells.tcl
+endif
+ifneq ($(filter final eco1,$(REVISION)),)
 layout_inputs += $(wildcard flow/final/*.tcl) scripts/compare_floorplan.py \
   $(BASE_FLOORPLAN) $(BASE_FLOORPLAN_DEF) $(LAYOUT_DIR)/base_floorplan.tcl
-endif
-ifeq ($(REVISION),eco1)
-layout_inputs += flow/eco1/5_5_eco.tcl flow/global_route.tcl $(ECO_START) $(ECO_START_CHAINS) $(LAYOUT_DIR)/patch_cells.tcl
 endif
 $(foreach file,$(sort $(layout_inputs)),$(eval $(call stamp_rule,$(file))))
 

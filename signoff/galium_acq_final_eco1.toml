@@ -9,14 +9,13 @@ synth = "build/galium_acq_final_eco1/synth/galium_acq.v"
 def = "build/galium_acq_final_eco1/6_final.def"
 gds = "build/galium_acq_final_eco1/6_final.gds"
 
-# ECO 1 changes the final revision's routed layout in place
-# fill: taken out under the new cells and put back around them, so fill cells are new or gone
-# new registers: the 38 registers of the change, each a new sink of a leaf of the clock tree
+# ECO 1 could not close in place on the final revision's routed layout (ECO 1 run record), so the
+# ECO level is laid out in full on the base's floorplan, as the final revision is, and the
+# neighbouring blocks keep building against the base's outline and pins
 [frozen]
-start = "build/galium_acq_final/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*", "predictor.coast_count*", "predictor.flag_check*", "predictor.first_test*", "predictor.coast_lost*", "predictor.frame_len_q*"]
-reason = "fill cells by class: the change takes fill out where its cells go and fills the rows again after routing; the registers that ECO 1 adds (coast count, flag check, first test, coast lost, held frame length) join the leaves of the existing clock tree as new sinks; the change removes no other cell and moves none"
+start = "build/galium_acq/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the final revision with ECO 1 is laid out in the base's outline with every pin where the base put it"
 
 [[mode]]
 name = "func"
