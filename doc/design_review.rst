@@ -170,3 +170,46 @@ model.
      - A zero denominator gives zero, and +1/2 saturates at 2,047.
      - ``test=interpolation,seed=12`` (part ``edges``): a burst in one segment gives 0, ties with the upper bin, the lower bin across the 7 and 0 wrap and the later offset give 2,047, -2,048 and 2,047; ``fraction.txt``
 
+
+ECO 1 review
+------------
+
+The bench runs below are those of the final revision with ECO 1: the final
+bench with ``eco/eco1-bench.patch`` applied. Its twelfth run,
+``test=interpolation,seed=12``, now ends with the late-window part, because
+the bench may hold twelve runs at most.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Each loop pass read the frame length for the timing state and, two cycles later, for the test's distance, so a write of 4,095 between them moved the seed point by 2,048 and the distance by 4,095, and the window was armed about 650 samples late.
+     - serious
+     - Every predictor command holds the frame length from its start.
+     - late-window part of ``test=interpolation,seed=12``: a frame-length write landing in each of the eight cycles of the fourth pass, each window's arm sample on the ``status`` port compared with the model's arm point; on release 1.0 the windows are 16 samples off, a frame early or never end
+   * - E2
+     - A locked record 2\ :sup:`23` - 4,000 samples ahead, then an unlocked one, left the engine waiting 61 ms in the arm state with no search and no timeout.
+     - serious
+     - A first seed point more than 2,048 + L samples after the entry count ends the coast as lost.
+     - late-window part: the far-ahead record from track and from idle reaches the lost status, idle, within one frame time (about 127 samples after the entry); ``predictor.txt`` has a coast that ends lost
+   * - E3
+     - The plan's bounds on *K* left out the three gain divisions and took the longest normal restore as 1,100 cycles; with *K* = 850 a second coast after a detection that does not lock chose frame N+92 where release 1.0 chooses N+91.
+     - serious
+     - *K* = 256, inside the derived range (specification, Coast entry).
+     - all twelve runs choose the same frames as release 1.0; ``test=records,seed=7`` ends with the second-coast case (L = 2,660, look-back 63, timeout 15, four headers, search limit 15) and checks frame N+91 after 153 predictions
+   * - E4
+     - Feeding the live count in as a multiplier operand puts a mux input on the final revision's worst setup path, and the routed database has no free sites.
+     - serious
+     - The second term is built from registers of its own beside the predictor; the ECO stage takes fill out under the new cells and puts it back, and the sign-off's frozen table names fill by class and the new registers as clock sinks.
+     - sign-off of ``galium_acq_final_eco1`` (frozen, slack) and ``make check-clocks`` on the ECO layout
+   * - E5
+     - With every first window on time, lane 2's lowest written offset is always 0 and the lowest-offset rule reduces to the offset-0 rule, so its mutants change no output.
+     - minor
+     - The cells stay; the RTL assertion ``lowest_offset_zero`` holds the offset at 0 whenever the interpolation starts, and the rule's mutants are equivalent for that reason.
+     - the assertion in every run of the ECO bench; the stale-word part of ``test=interpolation,seed=12`` now gets a window one frame later, on time, with every offset scored (the old and new outcomes are in the ECO 1 run record)

@@ -5,7 +5,10 @@ Galium-ACQ is delivered as a hard block with its own supply grid and its pins
 on the die edge. It ships in two revisions, the base and the final, which
 share the outline, the pins and the supply stripes, so the chip and the
 neighbouring blocks are built once against the base and take the final
-without change. This manual gives what the chip needs to place, supply,
+without change. The chip should take the final revision with ECO 1
+(sign-off level ``galium_acq_final_eco1``), which removes the late first
+window of a coast (specification, Coast entry); it has the same outline,
+pins and supply stripes. This manual gives what the chip needs to place, supply,
 clock, constrain and test the block. Figures are of the base revision unless
 a table has a column for the final one, and each names the run that gave it.
 
@@ -125,36 +128,43 @@ these delays as their clock-tree arcs.
      - Base, registers min / mean / max (ns)
      - Base, macro clock pins (ns)
      - Final, registers min / mean / max (ns)
+     - Final with ECO 1, registers min / mean / max (ns)
    * - ``core_clk``
      - slow
      - 2.290 / 2.420 / 2.730
      - 1.277 to 1.392
      - 2.327 / 2.471 / 2.802 (macros 1.212 to 1.428)
+     - 2.371 / 2.531 / 2.881 (macros 1.310 to 1.475)
    * - ``core_clk``
      - typical
      - 1.472 / 1.546 / 1.699
      - 0.824 to 0.902
      - 1.480 / 1.583 / 1.842 (macros 0.771 to 0.932)
+     - 1.493 / 1.612 / 1.871 (macros 0.828 to 0.952)
    * - ``core_clk``
      - fast
      - 1.010 / 1.062 / 1.162
      - 0.571 to 0.627
      - 1.009 / 1.092 / 1.306 (macros 0.534 to 0.657)
+     - 1.016 / 1.102 / 1.304 (macros 0.563 to 0.659)
    * - ``ring_clk``
      - slow
      - 0.433 / 0.442 / 0.447
      -
      - 0.418 / 0.428 / 0.445
+     - 0.604 / 0.610 / 0.623
    * - ``ring_clk``
      - typical
      - 0.292 / 0.298 / 0.302
      -
      - 0.281 / 0.289 / 0.302
+     - 0.384 / 0.389 / 0.396
    * - ``ring_clk``
      - fast
      - 0.213 / 0.220 / 0.225
      -
      - 0.205 / 0.213 / 0.224
+     - 0.258 / 0.262 / 0.270
 
 The delays were measured by ``make views`` on the routed database, at the
 kit's slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
@@ -164,7 +174,9 @@ registers' mean on purpose, to cover their input hold. The final revision's colu
 comes from its own ``make REVISION=final views`` run on the layout recorded
 in the final revision's layout record; its mean at the slow corner is 51 ps
 later than the base's, so the chip must be balanced to the revision it
-takes. Sign-off's mean
+takes. The column of the final revision with ECO 1 comes from ``make
+REVISION=eco1 views`` on its own layout (ECO 1 run record); its mean at the
+slow corner is 60 ps later than the final revision's. Sign-off's mean
 arrival, which counts an ``sg13g2_buf_4`` driving the clock pin, is about
 0.08 ns later for both clocks (2.50 ns for ``core_clk`` and 0.53 ns for
 ``ring_clk`` at the slow corner).

@@ -189,3 +189,21 @@ the macros, as the specification defines it, from ``make utilization``.
      - 0
      - 56.4% and 59.6% routed
      - 08_release
+   * - ECO 1 in place on the final revision's routed database, attempt 7
+     - routed, clean
+     - -3.313 (sign-off, slack only)
+     - -13.37
+     - +0.014
+     - 0
+     - 0 markers
+     - not measured
+     - 09_eco1
+   * - final revision with ECO 1, laid out on the base's floorplan
+     - SIGNOFF FAIL (record only)
+     - +0.197
+     - 0
+     - +0.012
+     - 0
+     - 0
+     - 53.8% synthesized, 59.9% routed
+     - 09_eco1

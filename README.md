@@ -14,6 +14,11 @@ The block is one flat design, `galium_acq`, in IHP SG13G2 at 137 MHz, with
 supply grid: the base, and the final revision, which adds three-point
 interpolation of the detected peak over the bins and offsets beside it and
 hands 12-bit fractional corrections to the predictor and the handoff record.
+The final revision with ECO 1 (sign-off level `galium_acq_final_eco1`) adds a
+second term to the coast target test, so that no first window is armed late,
+a lost exit for a restored state far ahead of the sample count, and the frame
+length held for each predictor command; it is the revision for the chip. The
+base keeps the late-window hazard (specification, Coast entry).
 
 ![Routed layout of the final revision](doc/images/galium_acq_final_routed.png)
 
@@ -21,33 +26,34 @@ hands 12-bit fractional corrections to the predictor and the handoff record.
 
 Figures are from the whole sign-off runs of each revision
 (`runs/07_final_signoff.rst`, recorded in `runs/signoff.csv`) unless the last
-column names another run. Both runs are on the layouts built from commit
+column names another run. The column of the final revision with ECO 1 is
+from its whole sign-off run and own checks in `runs/09_eco1.rst`. Both runs are on the layouts built from commit
 `6025967` and later commits that change no layout input.
 
-| Target | Limit | Base | Final | Run |
-|---|---|---|---|---|
-| setup slack, `core_clk` 7.30 ns, slow corner, both modes | >= 0 | +0.149 ns | +0.056 ns | sign-off |
-| hold slack, fast corner, both modes | >= 0 | +0.031 ns | +0.016 ns | sign-off |
-| throughput | 136.9 samples per us | 136.99 | 136.99 | bench `test=workload,seed=1` |
-| handoff latency | at most 112 cycles | 70 | 94 | bench `test=workload,seed=1` |
-| clock insertion delay, slow corner | at most 3.0 ns | 2.860 ns | 2.922 ns | `make check-clocks` (`runs/06_final_layout.rst`) |
-| macro clock lead over their registers | at least 0.7 ns | 1.003 ns | 0.977 ns | `make check-clocks` |
-| static IR drop per rail, at the assumed TopMetal2 crossings | 3% | 0.149% | 0.111% | sign-off |
-| power at the workload | | 41.3 mW | 45.1 mW | sign-off |
-| outline (die area) | 3,512,000 to 3,514,000 um2 | 3,513,067 um2 | 3,513,067 um2 | sign-off goal |
-| pins and outline against the base | unchanged | | 0 differences | sign-off `frozen`, `make check-pins` |
-| utilization at synthesis, flip-flops at scan size | about 51% base, 55% final | 51.0% | 53.6% | `make utilization` |
-| utilization routed, without fill | | 56.4% | 59.6% | `make utilization` |
-| band density after placement | below about 70% | 62.9% | 66.4% | `make check-floorplan` |
-| DRC (main rules), LVS, antennas, routing | clean | clean | clean | sign-off |
-| coverage, lines and branches | 90% | 99.09%, 98.84% | 99.26%, 99.02% | sign-off |
-| mutants, all and control | 85%, 70% | 28 of 30, 17 of 20 | 29 of 30, 17 of 20 | release run (`runs/08_release.rst`) |
+| Target | Limit | Base | Final | Final with ECO 1 | Run |
+|---|---|---|---|---|---|
+| setup slack, `core_clk` 7.30 ns, slow corner, both modes | >= 0 | +0.149 ns | +0.056 ns | +0.197 ns | sign-off |
+| hold slack, fast corner, both modes | >= 0 | +0.031 ns | +0.016 ns | +0.012 ns | sign-off |
+| throughput | 136.9 samples per us | 136.99 | 136.99 | 136.99 | bench `test=workload,seed=1` |
+| handoff latency | at most 112 cycles | 70 | 94 | 94 | bench `test=workload,seed=1` |
+| clock insertion delay, slow corner | at most 3.0 ns | 2.860 ns | 2.922 ns | 2.953 ns | `make check-clocks` (`runs/06_final_layout.rst`) |
+| macro clock lead over their registers | at least 0.7 ns | 1.003 ns | 0.977 ns | 0.934 ns | `make check-clocks` |
+| static IR drop per rail, at the assumed TopMetal2 crossings | 3% | 0.149% | 0.111% | 0.111% | sign-off |
+| power at the workload | | 41.3 mW | 45.1 mW | 45.7 mW | sign-off |
+| outline (die area) | 3,512,000 to 3,514,000 um2 | 3,513,067 um2 | 3,513,067 um2 | 3,513,067 um2 | sign-off goal |
+| pins and outline against the base | unchanged | | 0 differences | 0 differences | sign-off `frozen`, `make check-pins` |
+| utilization at synthesis, flip-flops at scan size | about 51% base, 55% final | 51.0% | 53.6% | 53.8% | `make utilization` |
+| utilization routed, without fill | | 56.4% | 59.6% | 59.9% | `make utilization` |
+| band density after placement | below about 70% | 62.9% | 66.4% | 67.3% | `make check-floorplan` |
+| DRC (main rules), LVS, antennas, routing | clean | clean | clean | clean | sign-off |
+| coverage, lines and branches | 90% | 99.09%, 98.84% | 99.26%, 99.02% | 99.27%, 99.03% | sign-off |
+| mutants, all and control | 85%, 70% | 28 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | release run (`runs/08_release.rst`) |
 
-| Size | Base | Final |
-|---|---|---|
-| requirements' estimate | 30,500 cells | 33,000 cells |
-| planned size | 55,930 cells | about 60,000 cells |
-| synthesized | 55,930 cells | 59,499 cells |
+| Size | Base | Final | Final with ECO 1 |
+|---|---|---|---|
+| requirements' estimate | 30,500 cells | 33,000 cells | 33,000 cells |
+| planned size | 55,930 cells | about 60,000 cells | about 60,000 cells |
+| synthesized | 55,930 cells | 59,499 cells | 59,849 cells |
 
 The planned size is the base's measured count, because one energy macro per
 bin holds `BINS` at 8, where each bin costs about 2,670 cells against the
@@ -74,9 +80,23 @@ Open items:
 - The final bench suspends the RTL's seed timing assertion while it forces a
   late window, because such a window's seed is applied after its sample by
   design.
-- A window armed more than 128 samples after its first offset would write no
-  offset and never end. This was found by reading the lane logic and was not
-  simulated; normal use arms far earlier (specification, Coast entry).
+- In the base and in the final revision as released in release 1.0, a record
+  whose timing is far behind the sample count arms the first window late. Past
+  about 510 samples late no offset is in range: the lanes stay busy until the
+  24-bit sample index comes round (2^24 samples, about 122 ms) and the search
+  then scores unrelated samples. A record far ahead leaves the engine waiting
+  up to 61 ms with no search. ECO 1 removes both in the final revision; the
+  base keeps them.
+- ECO 1 could not close in place on the final revision's routed database:
+  seven attempts ended with router markers or with setup missing by 3.3 ns
+  (`runs/09_eco1.rst`). The ECO level is therefore laid out in full on the
+  base's floorplan, as the final revision is, with the base's pins and
+  outline held by its frozen table.
+- The ECO level's whole sign-off run gave `SIGNOFF FAIL galium_acq_final_eco1:
+  30 passed; failed: record`: every check passed but `record`, which needs a
+  run with `--record` that has not been made. Release 1.1 (the release run of
+  all three levels from a clean checkout) has not been run, so there is no
+  `v1.1` tag.
 - Scan capture has no constraint mode of its own, and the SRAMs cannot be
   reached by a chip-level memory BIST (`doc/integration.rst`).
 
@@ -98,11 +118,11 @@ its own checks, the equivalence check of the placed netlist, the early
 sign-off, the four-state reset check and the scan shift check; then the
 final's bench through the sign-off command, its model cases, and its flow
 through placement on the base's floorplan with the same checks. `.ci/run`
-took about 10 minutes from a clean clone at the default 8 jobs. `make signoff`
+took 12 minutes (718 s) from a clean clone at the default 8 jobs, with the ECO level's bench and model cases. `make signoff`
 rebuilds both revisions from a clean checkout to GDS and views, runs the
 project's own checks and the whole sign-off of each, the base first.
 
-Every target takes `REVISION=base` (the default) or `REVISION=final`.
+Every target takes `REVISION=base` (the default), `REVISION=final` or `REVISION=eco1`.
 
 | Target | What it does |
 |---|---|
@@ -121,7 +141,8 @@ Every target takes `REVISION=base` (the default) or `REVISION=final`.
 | `make latency` | handoff latency by step |
 | `make utilization` | utilization at synthesis and after routing |
 | `make worst-paths` | five worst setup and hold paths of the routed layout |
-| `make signoff` | full rebuild and sign-off of both revisions |
+| `make signoff` | full rebuild and sign-off of all three levels |
+| `make REVISION=eco1 eco1-in-place` | the in-place ECO 1 attempt on the final revision's routed database, for its record |
 
 ## Tools
 
