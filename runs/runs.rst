@@ -207,3 +207,12 @@ the macros, as the specification defines it, from ``make utilization``.
      - 0
      - 53.8% synthesized, 59.9% routed
      - 09_eco1
+   * - final revision with ECO 1, whole sign-off with ``--record``
+     - SIGNOFF PASS
+     - +0.197
+     - 0
+     - +0.012
+     - 0
+     - 0
+     - 53.8% synthesized, 59.9% routed
+     - 09_eco1

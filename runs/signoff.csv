@@ -29,3 +29,18 @@ galium_acq_final,setup_slack_ns,0.056413
 galium_acq_final,synth_cells,59499
 galium_acq_final,timed_endpoints,58038
 galium_acq_final,wire_length_um,5.27727e+06
+galium_acq_final_eco1,bench_handoff_cycles,94
+galium_acq_final_eco1,bench_sample_rate_msps,136.986
+galium_acq_final_eco1,cell_area_um2,1.36289e+06
+galium_acq_final_eco1,core_area_um2,3.43067e+06
+galium_acq_final_eco1,die_area_um2,3.51307e+06
+galium_acq_final_eco1,excepted_endpoints,9390
+galium_acq_final_eco1,exceptions,16
+galium_acq_final_eco1,hold_slack_ns,0.011518
+galium_acq_final_eco1,max_delays_ns,65.3
+galium_acq_final_eco1,period_ns,7.3
+galium_acq_final_eco1,power_mw,45.7358
+galium_acq_final_eco1,setup_slack_ns,0.196959
+galium_acq_final_eco1,synth_cells,59835
+galium_acq_final_eco1,timed_endpoints,58266
+galium_acq_final_eco1,wire_length_um,5.22459e+06
