@@ -216,3 +216,12 @@ the macros, as the specification defines it, from ``make utilization``.
      - 0
      - 53.8% synthesized, 59.9% routed
      - 09_eco1
+   * - release 1.1 from a clean checkout, all three levels
+     - SIGNOFF PASS at each level, with the release bars
+     - +0.149 / +0.056 / +0.197
+     - 0
+     - +0.031 / +0.016 / +0.012
+     - 0
+     - 0
+     - 56.4% / 59.6% / 59.9% routed
+     - 10_release_1_1

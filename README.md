@@ -47,7 +47,7 @@ from its whole sign-off run and own checks in `runs/09_eco1.rst`. Both runs are 
 | band density after placement | below about 70% | 62.9% | 66.4% | 67.3% | `make check-floorplan` |
 | DRC (main rules), LVS, antennas, routing | clean | clean | clean | clean | sign-off |
 | coverage, lines and branches | 90% | 99.09%, 98.84% | 99.26%, 99.02% | 99.27%, 99.03% | sign-off |
-| mutants, all and control | 85%, 70% | 28 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | release run (`runs/08_release.rst`) |
+| mutants, all and control | 85%, 70% | 28 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | release 1.1 run (`runs/10_release_1_1.rst`); the base reads 16 of 20 control in a run where sign-off does not set mutant 108 aside (`runs/09_eco1.rst`) |
 
 | Size | Base | Final | Final with ECO 1 |
 |---|---|---|---|
@@ -62,10 +62,16 @@ interpolation.
 
 ## Status
 
-Release 1.0 is commit `6e1ad92`, tagged `v1.0`. Its release run from a clean
-checkout (`make signoff SIGNOFF_FLAGS=--release`) ended in `SIGNOFF PASS
-galium_acq: 30 passed` and `SIGNOFF PASS galium_acq_final: 31 passed`, with
-nothing open (`runs/08_release.rst`).
+Release 1.1 is commit `1f3a2af`, tagged `v1.1`. Its release run from a clean
+checkout (`make signoff SIGNOFF_FLAGS=--release`, 128 minutes) ended in
+`SIGNOFF PASS galium_acq: 30 passed`, `SIGNOFF PASS galium_acq_final: 31
+passed` and `SIGNOFF PASS galium_acq_final_eco1: 31 passed`, with nothing
+open, and reproduced every figure of the table above (`runs/10_release_1_1.rst`).
+The chip should take the final revision with ECO 1 (`doc/integration.rst`).
+
+Release 1.0 is commit `6e1ad92`, tagged `v1.0`: the base and the final
+revision without ECO 1, each `SIGNOFF PASS` in its release run
+(`runs/08_release.rst`).
 
 All three levels are signed off: the whole sign-off runs ended in `SIGNOFF PASS
 galium_acq: 30 passed`, `SIGNOFF PASS galium_acq_final: 30 passed` and
@@ -93,8 +99,11 @@ Open items:
   (`runs/09_eco1.rst`). The ECO level is therefore laid out in full on the
   base's floorplan, as the final revision is, with the base's pins and
   outline held by its frozen table.
-- Release 1.1 (the release run of all three levels from a clean checkout)
-  has not been run yet, so there is no `v1.1` tag.
+- ECO 1's weaknesses, listed in `runs/09_eco1.rst`: the frame-length writes
+  land at a measured ring-to-core latency that the bench cannot see; the E3
+  second coast has only 8 samples of margin; the model's timeout entries after
+  a handoff differ from the RTL by 5 samples; the final bench's 12 runs take
+  about 60 s, over sign-off's 40 s guideline.
 - Scan capture has no constraint mode of its own, and the SRAMs cannot be
   reached by a chip-level memory BIST (`doc/integration.rst`).
 
