@@ -3,9 +3,10 @@ TOP := galium_acq
 SIGNOFF := signoff
 JOBS ?= 8
 
-# the base revision; the final one, whose sources are the base's with eco/final-*.patch applied; or
+# the base revision; the final one, whose sources are the base's with eco/final-*.patch applied;
 # the final revision with ECO 1, whose sources add eco/eco1-*.patch and which is laid out on the
-# base's floorplan as the final revision is
+# base's floorplan as the final revision is; or the base with ECO 1, whose sources are the base's
+# with eco/base-eco1-*.patch applied and which is changed in place on the base's routed layout
 REVISION ?= base
 ifeq ($(REVISION),base)
 BUILD_NAME := galium_acq
@@ -16,8 +17,11 @@ DESIGN_JSON := designs/galium_acq_final.json
 else ifeq ($(REVISION),eco1)
 BUILD_NAME := galium_acq_final_eco1
 DESIGN_JSON := designs/galium_acq_final_eco1.json
+else ifeq ($(REVISION),base_eco1)
+BUILD_NAME := galium_acq_eco1
+DESIGN_JSON := designs/galium_acq_eco1.json
 else
-$(error REVISION must be base, final or eco1)
+$(error REVISION must be base, final, eco1 or base_eco1)
 endif
 BUILD := build/$(BUILD_NAME)
 CONFIG := signoff/$(BUILD_NAME).toml
@@ -27,12 +31,15 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_
 # patched sources, rewritten only where their content changes
 FINAL_SRC := build/galium_acq_final/src
 ECO1_SRC := build/galium_acq_final_eco1/src
-PATCHED_SRC := $(if $(filter final,$(REVISION)),$(FINAL_SRC),$(if $(filter eco1,$(REVISION)),$(ECO1_SRC)))
-.PHONY: final-src eco1-src
+BASE_ECO1_SRC := build/galium_acq_eco1/src
+PATCHED_SRC := $(if $(filter final,$(REVISION)),$(FINAL_SRC),$(if $(filter eco1,$(REVISION)),$(ECO1_SRC),$(if $(filter base_eco1,$(REVISION)),$(BASE_ECO1_SRC))))
+.PHONY: final-src eco1-src base-eco1-src
 final-src:
 	scripts/apply_eco.sh $(FINAL_SRC) final
 eco1-src:
 	scripts/apply_eco.sh $(ECO1_SRC) eco1
+base-eco1-src:
+	scripts/apply_eco.sh $(BASE_ECO1_SRC) base_eco1
 
 ifneq ($(PATCHED_SRC),)
 $(PATCHED_SRC)/.applied: FORCE
@@ -100,6 +107,7 @@ signoff:
 	$(MAKE) REVISION=base signoff-revision
 	$(MAKE) REVISION=final signoff-revision
 	$(MAKE) REVISION=eco1 signoff-revision
+	$(MAKE) REVISION=base_eco1 signoff-revision
 
 signoff-revision:
 	$(MAKE) model

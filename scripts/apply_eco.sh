@@ -1,13 +1,15 @@
 #!/bin/bash
 # sources of a later level: the base's rtl, model, tb and tests with the level's patches applied in
-# order, the final revision's (eco/final-*.patch) and then, for ECO 1, eco/eco1-*.patch; files whose
-# content is unchanged keep their dates, so nothing downstream reruns for them
+# order, the final revision's (eco/final-*.patch) and then, for ECO 1, eco/eco1-*.patch, or for the
+# base with ECO 1 eco/base-eco1-*.patch alone; files whose content is unchanged keep their dates, so
+# nothing downstream reruns for them
 set -euo pipefail
 dest=$1
 level=${2:-final}
 case $level in
   final) patches=(eco/final-*.patch) ;;
   eco1) patches=(eco/final-*.patch eco/eco1-*.patch) ;;
+  base_eco1) patches=(eco/base-eco1-*.patch) ;;
   *) echo "unknown level $level" >&2; exit 1 ;;
 esac
 work=$(mktemp -d)
