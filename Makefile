@@ -8,6 +8,7 @@ JOBS ?= 8
 # base's floorplan as the final revision is; or the base with ECO 1, whose sources are the base's
 # with eco/base-eco1-*.patch applied and which is changed in place on the base's routed layout
 REVISION ?= base
+LEVELS := base final eco1 base_eco1
 ifeq ($(REVISION),base)
 BUILD_NAME := galium_acq
 DESIGN_JSON := design.json
@@ -47,7 +48,7 @@ $(PATCHED_SRC)/.applied: FORCE
 $(RTL): $(PATCHED_SRC)/.applied ;
 endif
 
-.PHONY: all model bench ci signoff signoff-revision clean check-placed equiv-placed early
+.PHONY: all model bench ci signoff signoff-revision clean check-placed equiv-placed early $(addprefix signoff-level-,$(LEVELS))
 
 all: model bench
 
@@ -101,13 +102,18 @@ equiv-placed:
 early: $(BUILD)/3_3_detail_place.def
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/3_3_detail_place.def --out build/signoff/early_$(BUILD_NAME)
 
-# everything from a clean checkout to GDS, the project's own checks and the whole sign-off,
-# the base first because the final is laid out on its floorplan; SIGNOFF_FLAGS=--release for a release
+# everything from a clean checkout to GDS, the project's own checks and the whole sign-off of each
+# level; SIGNOFF_FLAGS=--release for a release
+# The base's layout and views come first, because the final revisions are laid out on its floorplan
+# and the base with ECO 1 starts from its routed layout and is compared with its LEF. The four levels
+# then run side by side, each with its own build and sign-off folders; the layout keeps THREADS
+# threads, so each level's layout is the one that a run on its own gives.
 signoff:
-	$(MAKE) REVISION=base signoff-revision
-	$(MAKE) REVISION=final signoff-revision
-	$(MAKE) REVISION=eco1 signoff-revision
-	$(MAKE) REVISION=base_eco1 signoff-revision
+	$(MAKE) REVISION=base gds final-picture views
+	$(MAKE) -j $(words $(LEVELS)) --output-sync=recurse $(addprefix signoff-level-,$(LEVELS))
+
+signoff-level-%:
+	$(MAKE) REVISION=$* signoff-revision
 
 signoff-revision:
 	$(MAKE) model
@@ -124,7 +130,7 @@ signoff-revision:
 
 # what every landing runs: the base's bench with mutants and coverage and its flow through
 # placement, then the final's bench and its flow through placement on the base's floorplan, then the bench
-# and model cases of the final revision with ECO 1
+# and model cases of the final revision with ECO 1 and of the base with ECO 1
 ci:
 	$(SIGNOFF) run signoff/galium_acq.toml --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/ci_galium_acq
 	$(MAKE) model
@@ -148,3 +154,6 @@ ci:
 	$(MAKE) eco1-src
 	$(SIGNOFF) run signoff/galium_acq_final_eco1.toml --only lock,design,bench -j $(JOBS) --out build/signoff/ci_galium_acq_final_eco1
 	$(MAKE) REVISION=eco1 model
+	$(MAKE) base-eco1-src
+	$(SIGNOFF) run signoff/galium_acq_eco1.toml --only lock,design,bench -j $(JOBS) --out build/signoff/ci_galium_acq_eco1
+	$(MAKE) REVISION=base_eco1 model
