@@ -1,5 +1,5 @@
 diff --git a/tb/galium_acq_tb.sv b/tb/galium_acq_tb.sv
-index c19a6a8..529cc6d 100644
+index b19cda0..10f48fa 100644
 --- a/tb/galium_acq_tb.sv
 +++ b/tb/galium_acq_tb.sv
 @@ -17,6 +17,8 @@ module galium_acq_tb;
@@ -11,7 +11,7 @@ index c19a6a8..529cc6d 100644
  
    // a ring read reaches the lanes 34 to 40 cycles after it is launched, so it can fail because of the window only if the
    // window closed RING_REQUEST_CYCLES or more after the launch. Reads launched from NEIGHBOUR_LAUNCH cycles after the
-@@ -256,6 +258,9 @@ module galium_acq_tb;
+@@ -259,6 +261,9 @@ module galium_acq_tb;
    int losts_seen = 0;
    int event_count [8];
    longint window_close_cycle = 0;
@@ -21,7 +21,7 @@ index c19a6a8..529cc6d 100644
  
    // helpers
  
-@@ -600,7 +605,10 @@ module galium_acq_tb;
+@@ -603,7 +608,10 @@ module galium_acq_tb;
  
      // status against the model
      if (status !== dut_status_last) begin
@@ -33,7 +33,7 @@ index c19a6a8..529cc6d 100644
        if (!status[2] && dut_status_last[2]) window_close_cycle = core_cycle;
        if (status[1] && !dut_status_last[1]) begin
          coasts_seen++;
-@@ -630,6 +638,16 @@ module galium_acq_tb;
+@@ -633,6 +641,16 @@ module galium_acq_tb;
      end
    endfunction
  
@@ -50,7 +50,7 @@ index c19a6a8..529cc6d 100644
    function automatic void status_changed(logic [3:0] value);
      longint lag;
      if (change_value.size() > 0 && value == change_value[0]) begin
-@@ -732,6 +750,7 @@ module galium_acq_tb;
+@@ -735,6 +753,7 @@ module galium_acq_tb;
      meas_valid = 1'b1;
      meas_data = rec_queue[0];
      if (meas_ready === 1'b1) begin
@@ -58,7 +58,7 @@ index c19a6a8..529cc6d 100644
        hold_ready_after(rec_queue[0]);
        model.push_record(rec_queue[0]);
        if (verbose) note($sformatf("record %h at sample %0d", rec_queue[0], n_acc));
-@@ -753,6 +772,7 @@ module galium_acq_tb;
+@@ -756,6 +775,7 @@ module galium_acq_tb;
      go = samples_on && !core_in_reset && (core_cycle - core_release_cycle >= 2) && post_gap == 0;
      if (rec_gaps && rec_queue.size() > 0) go = 1'b0;
      if (go && gap_percent > 0 && $urandom_range(0, 99) < gap_percent) go = 1'b0;
@@ -66,7 +66,7 @@ index c19a6a8..529cc6d 100644
      if (go) begin
        make_sample(value_i, value_q);
        sample_i = value_i;
-@@ -784,6 +804,8 @@ module galium_acq_tb;
+@@ -787,6 +807,8 @@ module galium_acq_tb;
        core_release_at = -1;
        core_release_time = $realtime;
      end
@@ -75,7 +75,7 @@ index c19a6a8..529cc6d 100644
      check_core_outputs();
      drive_replay();
      drive_record();
-@@ -1232,6 +1254,7 @@ module galium_acq_tb;
+@@ -1236,6 +1258,7 @@ module galium_acq_tb;
      $display("summary %s: handoff latency %0d..%0d cycles, events track %0d coast %0d lost %0d handoff %0d",
               test_name, (handoffs > 0) ? min_latency : 0, max_latency, event_count[EV_TRACK], event_count[EV_COAST],
               event_count[EV_LOST], event_count[EV_HANDOFF]);
@@ -83,7 +83,7 @@ index c19a6a8..529cc6d 100644
      if (errors == 0) begin
        $display("BENCH PASS");
      end else begin
-@@ -2049,9 +2072,44 @@ module galium_acq_tb;
+@@ -2110,9 +2133,44 @@ module galium_acq_tb;
      lost_sends_unlocked = 1'b1;
      wait_frame(frame_now() + 2);
      probe_state(400);
@@ -128,7 +128,7 @@ index c19a6a8..529cc6d 100644
    // random mix
  
    task automatic random_settings();
-@@ -2149,11 +2207,20 @@ module galium_acq_tb;
+@@ -2210,11 +2268,20 @@ module galium_acq_tb;
      return {32'(header_at(frame) << 8), carrier_freq, phase[31:8], 7'($urandom), 1'b1};
    endfunction
  
@@ -151,7 +151,7 @@ index c19a6a8..529cc6d 100644
    endtask
  
    // last sample of the window of a one-header search
-@@ -2161,52 +2228,46 @@ module galium_acq_tb;
+@@ -2222,52 +2289,46 @@ module galium_acq_tb;
      return longint'((model.window_centre + 254) & INDEX_MASK);
    endfunction
  
@@ -225,7 +225,7 @@ index c19a6a8..529cc6d 100644
      wait_frame(frame_now() + 3);
    endtask
  
-@@ -2469,6 +2530,7 @@ module galium_acq_tb;
+@@ -2530,6 +2591,7 @@ module galium_acq_tb;
        "bins": bin_searches();
        "neighbours": neighbour_sweep();
        "interrupts": interrupt_sweep();
@@ -233,7 +233,7 @@ index c19a6a8..529cc6d 100644
        default: begin
          stale_searches();
          restart();
-@@ -2479,11 +2541,225 @@ module galium_acq_tb;
+@@ -2540,11 +2602,225 @@ module galium_acq_tb;
          neighbour_sweep();
          restart();
          interrupt_sweep();
@@ -459,12 +459,12 @@ index c19a6a8..529cc6d 100644
    initial begin
      for (int k = 0; k < 1024; k++) begin
        cos_table[k] = $cos(2.0 * 3.14159265358979 * real'(k) / 1024.0);
-@@ -2504,7 +2780,7 @@ module galium_acq_tb;
+@@ -2565,7 +2841,7 @@ module galium_acq_tb;
        "resets": test_resets();
        "records": test_records();
        "random": test_random();
 -      "interpolation", "stale", "edges", "bins", "neighbours", "interrupts": test_interpolation(test_name);
 +      "interpolation", "stale", "edges", "bins", "neighbours", "interrupts", "late_window": test_interpolation(test_name);
        default: begin
+         verdict_given = 1'b1;
          $display("BENCH FAIL: unknown test %s", test_name);
-         $error("unknown test");

@@ -59,6 +59,7 @@ module galium_acq_tb;
   real period_ns = 7.30;
   real watchdog_us = 1000.0;
   int errors = 0;
+  bit verdict_given = 1'b0;
   bit verbose = 1'b0;
   acq_model model;
   longint core_cycle = 0;
@@ -70,6 +71,7 @@ module galium_acq_tb;
     errors++;
     $display("[%0.1f ns] check failed: %s", $realtime, what);
     if (errors >= 10) begin
+      verdict_given = 1'b1;
       $display("BENCH FAIL: %0d checks failed in %s", errors, test_name);
       $error("bench stopped after %0d failed checks", errors);
       $finish;
@@ -113,6 +115,7 @@ module galium_acq_tb;
       #1000.0;
       if (limit_us > 0.0) watchdog_us = limit_us;
       if ($realtime > watchdog_us * 1000.0) begin
+        verdict_given = 1'b1;
         $display("BENCH FAIL: watchdog expired at %0.0f us in %s", watchdog_us, test_name);
         $error("watchdog expired");
         $finish;
@@ -1194,6 +1197,7 @@ module galium_acq_tb;
     cycles(300);
     if (model.handoff_q.size() > 0) fail($sformatf("%0d handoffs expected by the model never came", model.handoff_q.size()));
     if (model.replay_q.size() > 0) fail($sformatf("%0d replay packets expected by the model never came", model.replay_q.size()));
+    verdict_given = 1'b1;
     $display("summary %s: samples %0d, handoffs %0d, windows %0d, coasts %0d, lost %0d, records %0d (+%0d burst)",
              test_name, n_acc, handoffs, windows_seen, coasts_seen, losts_seen, records_taken, burst_taken);
     $display("summary %s: replays full %0d, truncated %0d, partial %0d, cut by reset %0d, forwarded frames %0d",
@@ -1209,6 +1213,12 @@ module galium_acq_tb;
     end
     $finish;
   endtask
+
+  // A failed assertion or $error stops the run where it happens. Where final blocks still run, this line gives the
+  // run its verdict, because the test never reached its own.
+  final begin
+    if (!verdict_given) $display("BENCH FAIL: %s stopped at %0.1f ns before its verdict", test_name, $realtime);
+  end
 
   // background register traffic
 
@@ -2160,6 +2170,7 @@ module galium_acq_tb;
       "records": test_records();
       "random": test_random();
       default: begin
+        verdict_given = 1'b1;
         $display("BENCH FAIL: unknown test %s", test_name);
         $error("unknown test");
         $finish;
