@@ -125,6 +125,16 @@ for a seed point at least 2,048 samples after *E*. Distances are signed
 window shift in the test is the one latched at the entry, which the first
 search uses.
 
+A coast by the missing-record timeout is entered in the cycle after the
+count of valid samples taken in track reaches *T* x *L* (*T* the timeout in
+frames, *L* the frame length), so *E* also passes the sample taken at that
+edge. The count restarts with every record that the engine takes and at the
+handoff, in the cycle in which the first sample derotated from the seed
+leaves the derotator. The first sample counted after a handoff is the one
+taken at the edge that raises ``handoff_valid``, which is 5 samples after the
+handoff seed point *s* when a sample comes in every cycle. A coast by timeout
+after a handoff then has *E* = *s* + 6 + *T* x *L* in every revision.
+
 The final revision with ECO 1 adds a second term. The seed point must also lie
 at least *K* = 256 samples (``COAST_MARGIN``) ahead of the live sample count,
 which is *E* plus the number of valid samples taken since the entry. The test

@@ -1,5 +1,5 @@
 diff --git a/tb/galium_acq_tb.sv b/tb/galium_acq_tb.sv
-index b19cda0..10f48fa 100644
+index 7527f3b..33bb7bc 100644
 --- a/tb/galium_acq_tb.sv
 +++ b/tb/galium_acq_tb.sv
 @@ -17,6 +17,8 @@ module galium_acq_tb;
@@ -75,7 +75,7 @@ index b19cda0..10f48fa 100644
      check_core_outputs();
      drive_replay();
      drive_record();
-@@ -1236,6 +1258,7 @@ module galium_acq_tb;
+@@ -1250,6 +1272,7 @@ module galium_acq_tb;
      $display("summary %s: handoff latency %0d..%0d cycles, events track %0d coast %0d lost %0d handoff %0d",
               test_name, (handoffs > 0) ? min_latency : 0, max_latency, event_count[EV_TRACK], event_count[EV_COAST],
               event_count[EV_LOST], event_count[EV_HANDOFF]);
@@ -83,7 +83,7 @@ index b19cda0..10f48fa 100644
      if (errors == 0) begin
        $display("BENCH PASS");
      end else begin
-@@ -2110,9 +2133,44 @@ module galium_acq_tb;
+@@ -2126,9 +2149,44 @@ module galium_acq_tb;
      lost_sends_unlocked = 1'b1;
      wait_frame(frame_now() + 2);
      probe_state(400);
@@ -128,7 +128,7 @@ index b19cda0..10f48fa 100644
    // random mix
  
    task automatic random_settings();
-@@ -2210,11 +2268,20 @@ module galium_acq_tb;
+@@ -2226,11 +2284,20 @@ module galium_acq_tb;
      return {32'(header_at(frame) << 8), carrier_freq, phase[31:8], 7'($urandom), 1'b1};
    endfunction
  
@@ -151,7 +151,7 @@ index b19cda0..10f48fa 100644
    endtask
  
    // last sample of the window of a one-header search
-@@ -2222,52 +2289,46 @@ module galium_acq_tb;
+@@ -2238,52 +2305,46 @@ module galium_acq_tb;
      return longint'((model.window_centre + 254) & INDEX_MASK);
    endfunction
  
@@ -225,7 +225,7 @@ index b19cda0..10f48fa 100644
      wait_frame(frame_now() + 3);
    endtask
  
-@@ -2530,6 +2591,7 @@ module galium_acq_tb;
+@@ -2546,6 +2607,7 @@ module galium_acq_tb;
        "bins": bin_searches();
        "neighbours": neighbour_sweep();
        "interrupts": interrupt_sweep();
@@ -233,7 +233,7 @@ index b19cda0..10f48fa 100644
        default: begin
          stale_searches();
          restart();
-@@ -2540,11 +2602,225 @@ module galium_acq_tb;
+@@ -2556,11 +2618,225 @@ module galium_acq_tb;
          neighbour_sweep();
          restart();
          interrupt_sweep();
@@ -459,7 +459,7 @@ index b19cda0..10f48fa 100644
    initial begin
      for (int k = 0; k < 1024; k++) begin
        cos_table[k] = $cos(2.0 * 3.14159265358979 * real'(k) / 1024.0);
-@@ -2565,7 +2841,7 @@ module galium_acq_tb;
+@@ -2581,7 +2857,7 @@ module galium_acq_tb;
        "resets": test_resets();
        "records": test_records();
        "random": test_random();

@@ -1,11 +1,11 @@
 diff --git a/model/acq_model_pkg.sv b/model/acq_model_pkg.sv
-index 8fc4fe1..65aa2c8 100644
+index 8a31d2a..47b5600 100644
 --- a/model/acq_model_pkg.sv
 +++ b/model/acq_model_pkg.sv
-@@ -23,6 +23,14 @@ package acq_model_pkg;
-   localparam int FRACTION_MAX = 2047;
+@@ -24,6 +24,14 @@ package acq_model_pkg;
    localparam int FRACTION_MIN = -2048;
    localparam int COAST_LEAD = 2048;
+   localparam int DEROTATOR_LATENCY = 4;
 +  localparam int COAST_MARGIN = 256;
 +
 +  // coast command timing in core cycles, counted from the cycle that enters the coast
@@ -17,7 +17,7 @@ index 8fc4fe1..65aa2c8 100644
  
    localparam int unsigned INDEX_MASK = 32'h00FF_FFFF;
    localparam int unsigned INDEX_HALF = 32'h0080_0000;
-@@ -186,6 +194,7 @@ package acq_model_pkg;
+@@ -187,6 +195,7 @@ package acq_model_pkg;
      bit [23:0] p_r;
      bit [23:0] p_t;
      bit [31:0] frame;
@@ -25,7 +25,7 @@ index 8fc4fe1..65aa2c8 100644
  
      bit [31:0] snap_x[SNAPSHOT_SLOTS][4];
      bit [23:0] snap_p[SNAPSHOT_SLOTS][4];
-@@ -195,6 +204,15 @@ package acq_model_pkg;
+@@ -196,6 +205,15 @@ package acq_model_pkg;
      int restore_slot;
      bit post_handoff;
  
@@ -41,7 +41,7 @@ index 8fc4fe1..65aa2c8 100644
      int state;
      bit lost;
      int unsigned timeout_count;
-@@ -290,11 +308,21 @@ package acq_model_pkg;
+@@ -292,11 +310,21 @@ package acq_model_pkg;
        p_r = 0;
        p_t = 0;
        frame = 0;
@@ -63,7 +63,7 @@ index 8fc4fe1..65aa2c8 100644
        state = ST_IDLE;
        lost = 0;
        timeout_count = 0;
-@@ -457,11 +485,15 @@ package acq_model_pkg;
+@@ -460,11 +488,15 @@ package acq_model_pkg;
        freq = x_f + 32'((signed32(x_r) * distance) >>> 16);
      endfunction
  
@@ -80,7 +80,7 @@ index 8fc4fe1..65aa2c8 100644
        extrapolate(longint'(length), phase, freq);
        x_p = phase;
        x_f = freq;
-@@ -527,6 +559,7 @@ package acq_model_pkg;
+@@ -530,6 +562,7 @@ package acq_model_pkg;
        p_t = reg_p_init[23:0];
        frame = 0;
        snap_count = 0;
@@ -88,7 +88,7 @@ index 8fc4fe1..65aa2c8 100644
        write_snapshot();
        predict();
        seed_frame(reg_window_shift[15:0]);
-@@ -557,6 +590,7 @@ package acq_model_pkg;
+@@ -560,6 +593,7 @@ package acq_model_pkg;
        p_r = shrink(p_r, k_r);
        p_t = shrink(p_t, k_t);
  
@@ -96,7 +96,7 @@ index 8fc4fe1..65aa2c8 100644
        write_snapshot();
        predict();
        seed_frame(reg_window_shift[15:0]);
-@@ -634,12 +668,6 @@ package acq_model_pkg;
+@@ -637,12 +671,6 @@ package acq_model_pkg;
        end
      endfunction
  
@@ -109,7 +109,7 @@ index 8fc4fe1..65aa2c8 100644
      function void score_offset(int offset, int unsigned newest);
        int seg_re[8];
        int seg_im[8];
-@@ -778,7 +806,7 @@ package acq_model_pkg;
+@@ -781,7 +809,7 @@ package acq_model_pkg;
  
      // state changes
  
@@ -118,7 +118,7 @@ index 8fc4fe1..65aa2c8 100644
        int lookback;
        state = ST_COAST;
        post_event(EV_COAST, entry_abs);
-@@ -794,19 +822,62 @@ package acq_model_pkg;
+@@ -797,19 +825,62 @@ package acq_model_pkg;
        if (restore_slot >= 0) restore_snapshot(restore_slot);
  
        latch_search();
@@ -186,7 +186,7 @@ index 8fc4fe1..65aa2c8 100644
      function void start_handoff(int unsigned last_index, int unsigned last_abs);
        int sbin;
        bit [31:0] error_f;
-@@ -847,6 +918,7 @@ package acq_model_pkg;
+@@ -850,6 +921,7 @@ package acq_model_pkg;
        p_f = shrink(p_f, handoff_k_f);
        p_r = shrink(p_r, handoff_k_r);
        p_t = shrink(p_t, handoff_k_t);
@@ -194,7 +194,7 @@ index 8fc4fe1..65aa2c8 100644
        predict();
        seed_frame(reg_window_shift[15:0]);
        finish_pending = 0;
-@@ -860,6 +932,7 @@ package acq_model_pkg;
+@@ -864,6 +936,7 @@ package acq_model_pkg;
        window_open = 0;
        if (header_index < search_headers - 1) begin
          header_index++;
@@ -202,7 +202,7 @@ index 8fc4fe1..65aa2c8 100644
          predict();
          seed_frame(search_shift);
          arm_header();
-@@ -879,6 +952,7 @@ package acq_model_pkg;
+@@ -883,6 +956,7 @@ package acq_model_pkg;
        end else begin
          capture_restart();
          latch_search();
@@ -210,16 +210,16 @@ index 8fc4fe1..65aa2c8 100644
          predict();
          seed_frame(search_shift);
          header_index = 0;
-@@ -935,7 +1009,7 @@ package acq_model_pkg;
-         if (finish_pending && reached(index, finish_sample)) finish_handoff(sample_abs);
-       end else if (state == ST_TRACK) begin
-         timeout_count++;
--        if (timeout_count >= timeout_frames_setting() * frame_len()) enter_coast(index, sample_abs);
-+        if (timeout_count >= timeout_frames_setting() * frame_len()) enter_coast(sample_abs, cycles + 1);
+@@ -944,7 +1018,7 @@ package acq_model_pkg;
+           timeout_hold--;
+         end else begin
+           timeout_count++;
+-          if (timeout_count >= timeout_frames_setting() * frame_len()) enter_coast((index + 2) & INDEX_MASK, sample_abs);
++          if (timeout_count >= timeout_frames_setting() * frame_len()) enter_coast(sample_abs, cycles + 1);
+         end
        end
  
-       sample_abs++;
-@@ -963,7 +1037,7 @@ package acq_model_pkg;
+@@ -973,7 +1047,7 @@ package acq_model_pkg;
              predictor_update(record);
              timeout_count = 0;
            end else if (!post_handoff) begin
@@ -931,7 +931,7 @@ index 411c343..124c6ed 100644
 +exp_pred frame 000007dc
  exp_empty
 diff --git a/tests/cases/engine_timeout.txt b/tests/cases/engine_timeout.txt
-index 1c8ff8e..00765f5 100644
+index c90b889..003c485 100644
 --- a/tests/cases/engine_timeout.txt
 +++ b/tests/cases/engine_timeout.txt
 @@ -25,6 +25,7 @@ rec 00157c4d004c996033333301
@@ -942,12 +942,12 @@ index 1c8ff8e..00765f5 100644
  exp_event coast 10499
  exp_pred x_t 00396c4d
  exp_pred frame 00000006
-@@ -201,6 +202,7 @@ noise 3899 310 5
+@@ -201,6 +202,7 @@ noise 3903 310 5
  rec 123456780000000000000000
  exp_status 1
  noise 1 311 5
 +cycles 117
- exp_event coast 22042
+ exp_event coast 22046
  exp_pred x_p 850de200
  exp_pred x_f 004c4b40
 @@ -505,6 +507,7 @@ exp_pred count 00000001
@@ -1000,7 +1000,7 @@ index 3b75b0b..2c1f1b9 100644
 +exp_reg 0010 00000008
  exp_empty
 diff --git a/tests/generate/acq_python_model.py b/tests/generate/acq_python_model.py
-index 09e1970..7c4f820 100644
+index 52decb3..876ce9e 100644
 --- a/tests/generate/acq_python_model.py
 +++ b/tests/generate/acq_python_model.py
 @@ -7,6 +7,13 @@ M48 = (1 << 48) - 1
@@ -1054,7 +1054,7 @@ index 09e1970..7c4f820 100644
          self.snapshot()
          self.predict()
  
-@@ -280,6 +294,9 @@ class Engine:
+@@ -281,6 +295,9 @@ class Engine:
          self.frozen_at = None
          self.freeze_idx = None
          self.window_open = False
@@ -1064,7 +1064,7 @@ index 09e1970..7c4f820 100644
  
      def idx(self, a):
          return a & M24
-@@ -297,18 +314,12 @@ class Engine:
+@@ -298,18 +315,12 @@ class Engine:
              self.laneoff = [0] * 8
              self.lowest = [256] * 8
  
@@ -1084,7 +1084,7 @@ index 09e1970..7c4f820 100644
          self.state = 'coast'
          self.events.append(('coast', ne_abs))
          self.limit = self.regs.limit()
-@@ -321,12 +332,50 @@ class Engine:
+@@ -322,12 +333,50 @@ class Engine:
              x, P, F = self.pred.snaps[self.R]
              self.pred.x = list(x); self.pred.P = list(P); self.pred.F = F
          self.latch()
@@ -1138,7 +1138,7 @@ index 09e1970..7c4f820 100644
          self.arm()
  
      def record(self, rec):
-@@ -346,7 +395,7 @@ class Engine:
+@@ -347,7 +396,7 @@ class Engine:
                  self.seed_nco(self.regs.window_shift)
                  self.tcount = 0
              elif not self.post:
@@ -1147,14 +1147,14 @@ index 09e1970..7c4f820 100644
  
      def sample(self, i, q):
          a = self.n
-@@ -395,13 +444,14 @@ class Engine:
-         elif self.state == 'track':
-             self.tcount += 1
-             if self.tcount >= self.regs.timeout() * self.regs.L():
--                self.coast(n, a)
-+                self.coast(a, self.cycle + 1)
-                 # samples after a are counted after a timeout entry
-                 self.cap_start = a + 1
+@@ -399,13 +448,14 @@ class Engine:
+             else:
+                 self.tcount += 1
+                 if self.tcount >= self.regs.timeout() * self.regs.L():
+-                    self.coast((n + 2) & M24, a)
++                    self.coast(a, self.cycle + 1)
+                     # samples after a are counted after a timeout entry
+                     self.cap_start = a + 1
  
      def window_end(self, n, a):
          if self.h < self.Hs - 1:
@@ -1163,7 +1163,7 @@ index 09e1970..7c4f820 100644
              self.pred.predict()
              self.seed_nco(self.ws)
              self.arm()
-@@ -424,6 +474,7 @@ class Engine:
+@@ -428,6 +478,7 @@ class Engine:
              self.cap_start = a + 1
              self.frozen_at = None
              self.latch()
@@ -1171,7 +1171,7 @@ index 09e1970..7c4f820 100644
              self.pred.predict()
              self.seed_nco(self.ws)
              self.h = 0
-@@ -467,6 +518,7 @@ class Engine:
+@@ -471,6 +522,7 @@ class Engine:
          pr = self.pred
          for i, k in ((1, kf), (2, kr), (3, kt)):
              pr.P[i] -= (k * pr.P[i]) >> 24
@@ -1179,7 +1179,7 @@ index 09e1970..7c4f820 100644
          pr.predict()
          self.seed_nco(self.regs.window_shift)
          self.finish_at = None
-@@ -521,6 +573,13 @@ class Case:
+@@ -526,6 +578,13 @@ class Case:
      def __init__(self, title):
          self.e = Engine()
          self.lines = ["# " + title]
@@ -1193,7 +1193,7 @@ index 09e1970..7c4f820 100644
  
      def note(self, text):
          self.lines.append("")
-@@ -531,14 +590,29 @@ class Case:
+@@ -536,14 +595,29 @@ class Case:
          self.lines.append("wr %04x %08x" % (addr, data))
  
      def s(self, i, q):
@@ -1225,7 +1225,7 @@ index 09e1970..7c4f820 100644
      def zero_until(self, abs_index):
          n = abs_index - self.e.n
          assert n >= 0
-@@ -547,11 +621,13 @@ class Case:
+@@ -552,11 +626,13 @@ class Case:
  
      def noise(self, n, seed, amp):
          for i, q in lcg_pairs(n, seed, amp):
@@ -1240,7 +1240,7 @@ index 09e1970..7c4f820 100644
          self.e.record(r)
          self.lines.append("rec %024x" % r)
  
-@@ -580,10 +656,6 @@ class Case:
+@@ -585,10 +661,6 @@ class Case:
          k, a = self.e.events.pop(0)
          self.lines.append("exp_event %s %d" % (k, a))
  
@@ -1252,7 +1252,7 @@ index 09e1970..7c4f820 100644
          self.lines.append("exp_fraction %d %d" % self.e.fractions)
  
 diff --git a/tests/generate/make_engine2_case.py b/tests/generate/make_engine2_case.py
-index 2ea928c..0686196 100644
+index 5e91e26..fc00441 100644
 --- a/tests/generate/make_engine2_case.py
 +++ b/tests/generate/make_engine2_case.py
 @@ -53,6 +53,7 @@ c.note("no records for two frame times")
@@ -1263,7 +1263,7 @@ index 2ea928c..0686196 100644
  c.exp_event()
  c.exp_pred(("x_t", "frame", "count", "restore"))
  c.exp_seed()
-@@ -86,6 +87,7 @@ push_noise(2 * L - 701)
+@@ -87,6 +88,7 @@ push_noise(2 * L - 701 + 4)
  c.rec(0x12345678, 0, 0, 0)
  c.exp_status()
  push_noise(1)
@@ -1271,7 +1271,7 @@ index 2ea928c..0686196 100644
  c.exp_event()
  c.exp_pred(("x_p", "x_f", "x_r", "x_t", "p_p", "p_f", "p_r", "p_t", "frame", "restore"))
  c.exp_seed()
-@@ -115,6 +117,7 @@ c.rec(t * 256 - 30, c.e.pred.x[1] - 0x300, 0x0ABCDE, 1)
+@@ -116,6 +118,7 @@ c.rec(t * 256 - 30, c.e.pred.x[1] - 0x300, 0x0ABCDE, 1)
  c.exp_pred(("count", "wr_ptr"))
  push_noise(L)
  c.rec(0, 0, 0, 0)

@@ -10,9 +10,9 @@ diff -ruN a/model/acq_model_pkg.sv b/model/acq_model_pkg.sv
 +  localparam int FRACTION_MAX = 2047;
 +  localparam int FRACTION_MIN = -2048;
    localparam int COAST_LEAD = 2048;
+   localparam int DEROTATOR_LATENCY = 4;
  
-   localparam int unsigned INDEX_MASK = 32'h00FF_FFFF;
-@@ -115,6 +117,20 @@
+@@ -116,6 +118,20 @@
      return 24'(sum);
    endfunction
  
@@ -33,7 +33,7 @@ diff -ruN a/model/acq_model_pkg.sv b/model/acq_model_pkg.sv
    class acq_model;
  
      acq_handoff_t handoff_q[$];
-@@ -151,11 +167,15 @@
+@@ -152,11 +168,15 @@
      bit [31:0] energy[BINS][OFFSETS];
      bit [31:0] lane_max[BINS];
      int lane_offset[BINS];
@@ -49,7 +49,7 @@ diff -ruN a/model/acq_model_pkg.sv b/model/acq_model_pkg.sv
  
      bit [31:0] x_p;
      bit [31:0] x_f;
-@@ -186,6 +206,7 @@
+@@ -188,6 +208,7 @@
      int header_index;
      bit arm_pending;
      bit window_open;
@@ -57,7 +57,7 @@ diff -ruN a/model/acq_model_pkg.sv b/model/acq_model_pkg.sv
      int unsigned arm_point;
      int unsigned window_centre;
      int unsigned window_base;
-@@ -250,11 +271,15 @@
+@@ -252,11 +273,15 @@
        foreach (lane_max[b]) begin
          lane_max[b] = 0;
          lane_offset[b] = 0;
@@ -73,7 +73,7 @@ diff -ruN a/model/acq_model_pkg.sv b/model/acq_model_pkg.sv
  
        x_p = 0;
        x_f = 0;
-@@ -281,6 +306,7 @@
+@@ -284,6 +309,7 @@
        header_index = 0;
        arm_pending = 0;
        window_open = 0;
@@ -81,7 +81,7 @@ diff -ruN a/model/acq_model_pkg.sv b/model/acq_model_pkg.sv
        arm_point = 0;
        window_centre = 0;
        window_base = 0;
-@@ -603,10 +629,17 @@
+@@ -606,10 +632,17 @@
          foreach (lane_max[b]) begin
            lane_max[b] = 0;
            lane_offset[b] = 0;
@@ -99,7 +99,7 @@ diff -ruN a/model/acq_model_pkg.sv b/model/acq_model_pkg.sv
      function void score_offset(int offset, int unsigned newest);
        int seg_re[8];
        int seg_im[8];
-@@ -713,6 +746,7 @@
+@@ -716,6 +749,7 @@
          value = 32'(x_re[b] * x_re[b] + x_im[b] * x_im[b]);
          if (header_index != 0) value = value + energy[b][offset];
          energy[b][offset] = value;
@@ -107,7 +107,7 @@ diff -ruN a/model/acq_model_pkg.sv b/model/acq_model_pkg.sv
          if (last && value > lane_max[b]) begin
            lane_max[b] = value;
            lane_offset[b] = offset;
-@@ -724,6 +758,7 @@
+@@ -727,6 +761,7 @@
        int best;
        best = 0;
        for (int b = 1; b < BINS; b++) if (lane_max[b] > lane_max[best]) best = b;
@@ -115,7 +115,7 @@ diff -ruN a/model/acq_model_pkg.sv b/model/acq_model_pkg.sv
        peak_offset = 8'(lane_offset[best]);
        peak_energy = lane_max[best];
        peak_detected = lane_max[best] > search_threshold;
-@@ -732,6 +767,15 @@
+@@ -735,6 +770,15 @@
        else peak_bin = (lane_max[3] > lane_max[5]) ? 4'd4 : 4'b1100;
      endfunction
  
@@ -131,7 +131,7 @@ diff -ruN a/model/acq_model_pkg.sv b/model/acq_model_pkg.sv
      // state changes
  
      function void enter_coast(int unsigned entry_index, int unsigned entry_abs);
-@@ -777,9 +821,9 @@
+@@ -780,9 +824,9 @@
        handoff_k_r = gain(p_r, reg_r[2][23:0]);
        handoff_k_t = gain(p_t, reg_r[3][23:0]);
        sbin = int'($signed(peak_bin));
@@ -143,7 +143,7 @@ diff -ruN a/model/acq_model_pkg.sv b/model/acq_model_pkg.sv
        x_f = x_f + apply_gain(handoff_k_f, error_f, 24);
        x_r = x_r + apply_gain(handoff_k_r, error_f, 8 + rate_shift_setting());
        x_t = x_t + apply_gain(handoff_k_t, error_t, 24);
-@@ -788,7 +832,8 @@
+@@ -791,7 +835,8 @@
        extrapolate(longint'(signed24(handoff_seed - header_start())), phase, freq);
        load_seed(phase, freq, handoff_seed);
  
@@ -153,7 +153,7 @@ diff -ruN a/model/acq_model_pkg.sv b/model/acq_model_pkg.sv
        item.data = handoff_data;
        item.last_index_abs = last_abs;
        handoff_q.push_back(item);
-@@ -824,6 +869,7 @@
+@@ -828,6 +873,7 @@
        find_peak();
        searches_done++;
        if (peak_detected) begin
@@ -161,7 +161,7 @@ diff -ruN a/model/acq_model_pkg.sv b/model/acq_model_pkg.sv
          start_handoff(last_index, last_abs);
        end else if (searches_done >= coast_limit) begin
          lost = 1;
-@@ -877,10 +923,13 @@
+@@ -881,10 +927,13 @@
          if (arm_pending && reached(index, arm_point)) begin
            arm_pending = 0;
            window_open = 1;
@@ -176,7 +176,7 @@ diff -ruN a/model/acq_model_pkg.sv b/model/acq_model_pkg.sv
            if (offset == OFFSETS - 1) end_window(index, sample_abs);
          end
          if (finish_pending && reached(index, finish_sample)) finish_handoff(sample_abs);
-@@ -922,9 +971,10 @@
+@@ -932,9 +981,10 @@
        endcase
      endfunction
  
@@ -189,7 +189,7 @@ diff -ruN a/model/acq_model_pkg.sv b/model/acq_model_pkg.sv
        header_index = header;
        search_headers = headers;
        if (header == 0) search_threshold = reg_threshold;
-@@ -932,14 +982,18 @@
+@@ -942,14 +992,18 @@
          foreach (lane_max[b]) begin
            lane_max[b] = 0;
            lane_offset[b] = 0;

@@ -21,6 +21,7 @@ package acq_model_pkg;
   localparam logic [31:0] ID_VALUE = 32'h6A1C_0100;
   localparam int HANDOFF_SEED_DELAY = 64;
   localparam int COAST_LEAD = 2048;
+  localparam int DEROTATOR_LATENCY = 4;
 
   localparam int unsigned INDEX_MASK = 32'h00FF_FFFF;
   localparam int unsigned INDEX_HALF = 32'h0080_0000;
@@ -178,6 +179,7 @@ package acq_model_pkg;
     int state;
     bit lost;
     int unsigned timeout_count;
+    int timeout_hold;
     int coast_limit;
     int searches_done;
     int search_headers;
@@ -273,6 +275,7 @@ package acq_model_pkg;
       state = ST_IDLE;
       lost = 0;
       timeout_count = 0;
+      timeout_hold = 0;
       coast_limit = 1;
       searches_done = 0;
       search_headers = 1;
@@ -808,6 +811,7 @@ package acq_model_pkg;
       state = ST_TRACK;
       post_handoff = 1;
       timeout_count = 0;
+      timeout_hold = DEROTATOR_LATENCY;
       post_event(EV_HANDOFF, at_abs);
     endfunction
 
@@ -885,8 +889,14 @@ package acq_model_pkg;
         end
         if (finish_pending && reached(index, finish_sample)) finish_handoff(sample_abs);
       end else if (state == ST_TRACK) begin
-        timeout_count++;
-        if (timeout_count >= timeout_frames_setting() * frame_len()) enter_coast(index, sample_abs);
+        // the handoff fires when the seed's own sample leaves the derotator, and the count starts after that. The
+        // coast is entered in the cycle after the last counted sample, so E also passes the sample taken then.
+        if (timeout_hold > 0) begin
+          timeout_hold--;
+        end else begin
+          timeout_count++;
+          if (timeout_count >= timeout_frames_setting() * frame_len()) enter_coast((index + 2) & INDEX_MASK, sample_abs);
+        end
       end
 
       sample_abs++;

@@ -1191,6 +1191,20 @@ module galium_acq_tb;
     samples_on = 1'b1;
   endtask
 
+  // with a sample in every cycle the status pin shows a coast by timeout four samples after the model enters it: one
+  // cycle to the entry, two through the state and status registers and one to this task's reading
+  task automatic timeout_entry();
+    longint model_entry;
+    longint limit;
+    limit = n_acc + 40 * frame_len_sig;
+    while (model.state != ST_COAST && n_acc < limit) @(core_tick);
+    model_entry = n_acc;
+    while (status[1] !== 1'b1 && n_acc < model_entry + 100) @(core_tick);
+    note($sformatf("timeout coast: model at sample %0d, status at sample %0d", model_entry, n_acc));
+    if (n_acc - model_entry != 4)
+      fail($sformatf("coast by timeout shown %0d samples after the model entered it, expected 4", n_acc - model_entry));
+  endtask
+
   task automatic finish_test();
     tready_percent = 100;
     wait_replay_idle(60000);
@@ -2059,7 +2073,9 @@ module galium_acq_tb;
     first = frame_now() + 1;
     fade(first, first + 1);
     wait_handoff(4);
-    wait_frame(frame_now() + 2, record_phase + 400);
+    first = frame_now() + 2;
+    timeout_entry();
+    wait_frame(first, record_phase + 400);
     if (status[1] !== 1'b1) fail("no coast after a handoff without lock");
     probe_state();
     relock_on_handoff = 1'b1;

@@ -252,6 +252,7 @@ class Engine:
         self.R = None
         self.post = False
         self.tcount = 0
+        self.hold = 0
         self.acc = [[0] * 256 for _ in range(8)]
         self.events = []
         self.handoffs = []
@@ -366,11 +367,14 @@ class Engine:
             if self.finish_at is not None and at_or_after(n, self.finish_at[0]):
                 self.finish(a)
         elif self.state == 'track':
-            self.tcount += 1
-            if self.tcount >= self.regs.timeout() * self.regs.L():
-                self.coast(n, a)
-                # samples after a are counted after a timeout entry
-                self.cap_start = a + 1
+            if self.hold:
+                self.hold -= 1
+            else:
+                self.tcount += 1
+                if self.tcount >= self.regs.timeout() * self.regs.L():
+                    self.coast((n + 2) & M24, a)
+                    # samples after a are counted after a timeout entry
+                    self.cap_start = a + 1
 
     def window_end(self, n, a):
         if self.h < self.Hs - 1:
@@ -432,6 +436,7 @@ class Engine:
         self.state = 'track'
         self.post = True
         self.tcount = 0
+        self.hold = 4
         self.events.append(('handoff', a))
 
     def status(self):
