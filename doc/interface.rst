@@ -9,9 +9,12 @@ it. The arithmetic that produces the handoff record is given in the
 specification (Signal path and Predictor sections).
 
 The ports, records and registers are the same in the base revision, the
-final revision as released in release 1.0 and the final revision with
-ECO 1. Where their behaviour differs the revision is named, and the final
-revision without qualification means release 1.0 and ECO 1 alike.
+final revision as released in release 1.0, the final revision with ECO 1
+and the base revision with ECO 1 (signed off as ``galium_acq_eco1``). Where
+their behaviour differs the revision is named. The final revision without
+qualification means release 1.0 and ECO 1 alike, the base revision without
+qualification means the base as released, and ECO 1 without a revision
+holds for both revisions that carry it.
 
 Ports
 -----
@@ -197,16 +200,20 @@ entry, and a record should therefore reach the block at least 64 samples away
 from the points named in the specification's Coast entry section.
 
 A record whose timing lies far from the sample count is a fault of the
-demodulator, and it shows at the next coast entry. In the final revision with
-ECO 1 the first window of every coast is armed at its arm point and never
-after it. That point lies at most 2,048 + *L* samples after the sample count
-at the entry, with *L* the frame length. Only a record far behind the sample
-count can move it later. The predictor then steps forward one frame every 8
-cycles, and the arm point lies less than 256 + *L* samples ahead of the sample
-count when the stepping ends. A coast whose restored seed point lies more than
-2,048 + *L* samples after the count at the entry ends as lost without a
-window. About 125 cycles after the entry ``status`` bit 3 rises and the engine
-is back in idle, where the next locked record starts tracking.
+demodulator, and it shows at the next coast entry. With ECO 1 the first
+window of every coast is armed at its arm point and never after it. That
+point lies at most 2,048 + *L* samples after the sample count at the entry,
+with *L* the frame length. Only a record far behind the sample count can move
+it later. The predictor then steps forward one frame every 8 cycles, and the
+arm point lies less than 256 + *L* samples ahead of the sample count when the
+stepping ends. A coast whose restored seed point lies more than 2,048 + *L*
+samples after the count at the entry ends as lost without a window. About
+125 cycles after the entry ``status`` bit 3 rises and the engine is back in
+idle, where the next locked record starts tracking. In normal use each
+revision with ECO 1 chooses the same frames as the same revision without it.
+The two revisions with ECO 1 differ in the cycle at which the coast target
+test reads the sample count, which the specification's Coast entry section
+gives for each.
 
 In the base revision and release 1.0 a record far behind can leave the first
 window armed late. Armed more than about 510 samples late, its lanes stay
@@ -291,7 +298,7 @@ Status
      - a search window is open, from its arm sample until its energies are written
    * - 3
      - ``lost``
-     - the last coast ended after the search limit without detection, or (final revision with ECO 1) at its entry because its restored seed point lay more than 2,048 + *L* samples ahead; cleared when a locked record starts tracking
+     - the last coast ended after the search limit without detection, or (with ECO 1) at its entry because its restored seed point lay more than 2,048 + *L* samples ahead; cleared when a locked record starts tracking
 
 All four bits are low during a core reset and in the idle state after reset.
 
@@ -388,13 +395,13 @@ shift when a search starts, and the search limit and look-back at the coast
 entry. A write during a search therefore applies to the next one. Writes are
 idempotent and no register clears on read.
 
-In the final revision with ECO 1 the predictor latches the frame length at
-the start of each command, so a write of ``FRAME_LEN`` applies to whole
-commands. A coast entry restores and predicts with the length at the entry,
-and each later prediction uses the length at its own start. The base
-revision and release 1.0 read the register at every step that uses it, so a
-write in the middle of a prediction can split one frame between two lengths,
-and at a coast entry it can arm the first window late. The missing-record
+With ECO 1 the predictor latches the frame length at the start of each
+command, so a write of ``FRAME_LEN`` applies to whole commands. A coast entry
+restores and predicts with the length at the entry, and each later
+prediction uses the length at its own start. The base revision and release
+1.0 read the register at every step that uses it, so a write in the middle
+of a prediction can split one frame between two lengths, and at a coast
+entry it can arm the first window late. The missing-record
 timeout follows the register at once in every revision.
 
 .. list-table::

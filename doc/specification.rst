@@ -23,8 +23,12 @@ The base revision is described throughout. The final revision adds the peak
 interpolation and a later handoff seed, and it was released in release 1.0.
 ECO 1 then changed the final revision's coast entry so that no window is
 armed late, and the final revision with ECO 1 is signed off as
-``galium_acq_final_eco1``. Where the final revision is named without
-qualification, the text holds for release 1.0 and for ECO 1 alike.
+``galium_acq_final_eco1``. The base revision with ECO 1 carries the same
+function to the base as a change of the base's routed layout, and it is
+signed off as ``galium_acq_eco1``. Where the final revision is named without
+qualification, the text holds for release 1.0 and for ECO 1 alike. The base
+revision without qualification is the base as released, without ECO 1, and
+ECO 1 without a revision holds for both revisions that carry it.
 
 Operation
 ---------
@@ -52,9 +56,8 @@ Coast
    compared with the threshold. Above it the engine hands off, and below it
    the next search starts at the next header. After the configured number of
    searches without a detection the engine sets the lost status bit and
-   returns to idle. The final revision with ECO 1 also ends a coast as lost
-   at its entry when the restored state lies too far ahead (see Coast
-   entry).
+   returns to idle. With ECO 1 a coast also ends as lost at its entry when
+   the restored state lies too far ahead (see Coast entry).
 
 Handoff
    The detected peak is a measurement of frequency and timing. The predictor
@@ -74,12 +77,12 @@ starting point.
 
 Records that arrive outside track are accepted and dropped. The header count,
 threshold and window shift are latched when a search starts, and the search
-limit and look-back when a coast starts. In the final revision with ECO 1
-every predictor command also latches the frame length at its start, so a
-ring write of ``FRAME_LEN`` applies to whole commands. A coast entry restores
-and predicts with the length at the entry, and each later prediction uses
-the length at its own start. The base revision and release 1.0 read the
-length at every micro-operation that uses it.
+limit and look-back when a coast starts. With ECO 1 every predictor command
+also latches the frame length at its start, so a ring write of ``FRAME_LEN``
+applies to whole commands. A coast entry restores and predicts with the
+length at the entry, and each later prediction uses the length at its own
+start. The base revision and release 1.0 read the length at every
+micro-operation that uses it.
 
 Frames and scheduling
 ~~~~~~~~~~~~~~~~~~~~~
@@ -125,27 +128,82 @@ for a seed point at least 2,048 samples after *E*. Distances are signed
 window shift in the test is the one latched at the entry, which the first
 search uses.
 
-The final revision with ECO 1 adds a second term. The seed point must also lie
-at least *K* = 256 samples (``COAST_MARGIN``) ahead of the live sample count,
-which is *E* plus the number of valid samples taken since the entry. The test
-is made in two steps. The ALU forms the distance from *E* and sets the flag
-from the first term. In the next cycle, with the distance in its register, the
-flag stays set only if the distance less the samples taken since the entry is
-at least *K*. The loop's jump reads the flag three cycles after the ALU step,
-when it holds both terms. The jump after the first test reads the first term
+ECO 1 adds a second term. The seed point must also lie at least *K* = 256
+samples (``COAST_MARGIN``) ahead of the live sample count, a count of the valid
+samples taken since the entry. The ALU step of each test forms the distance
+from *E* and sets the flag from the first term. The loop's jump reads the flag
+three cycles after that step issues, two after it executes, and by then the
+flag holds both terms. The jump after the first test reads the first term
 alone, because there the second follows from the first. At most 28 samples
 have arrived by then, and a seed point 2,048 samples after *E* therefore lies
 at least 2,020 samples ahead of the live count. The second term is built from
 registers of its own beside the sequencer and stays off the multiplier's
-operand path, which holds the final revision's smallest setup slack.
+operand path, which holds the final revision's smallest setup slack. The two
+revisions with ECO 1 form it in different cycles.
 
-A test is counted at the cycle in which the live count is compared. The first
-test comes 29 cycles after the entry when a snapshot is restored and 14 when
-none is. The first loop test follows 7 cycles later and each further one 8
-cycles after the one before, one per prediction. With a restore the test after
-*n* predictions thus comes 28 + 8\ *n* cycles after the entry. After the test
-that ends the loop the command needs the following steps before the window can
-be armed:
+In the final revision with ECO 1 the live count is *E* plus the valid samples
+taken since the entry. In the cycle after the ALU step executes, with the new
+distance in its register, the flag stays set only if the distance less the
+live count is at least *K*.
+
+The base revision with ECO 1 is changed in place on a routed layout, so every
+path that the change adds starts and ends at a register. Its second-term bit
+is taken into a register of its own while the ALU step executes, from the old
+distance plus the latched frame length less the live count, and the flag
+takes that bit in the next cycle. A bit formed from the new distance would
+reach the flag one cycle after the jump has read it. At the first test the
+register still holds the entry count, so the bit there has no meaning, and
+the flag takes it only after the jump, which leaves the test unchanged. The
+coast entry strobe
+and the sample strobe are each registered beside their drivers and reach the
+live count one cycle late, together. From the second cycle after the entry
+the sample index *s* of each cycle then satisfies
+
+   *s* = *E* + *n* + *v*
+
+with *n* the live count and *v* the registered sample strobe, which is 1 when
+a sample was taken in the previous cycle. The second term thus compares the
+seed point with the sample index of the cycle before its bit is formed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register (base revision with ECO 1)
+     - Unit
+     - Function
+   * - ``sample_strobe``
+     - NCO
+     - ``raw_valid`` one cycle late
+   * - ``pred_coast_start``
+     - control
+     - coast entry one cycle late
+   * - ``coast_count`` (24 bits)
+     - predictor
+     - live count, cleared by ``pred_coast_start`` and counting ``sample_strobe``
+   * - ``coast_ahead``
+     - predictor
+     - second-term bit, taken while the ALU step executes
+   * - ``flag_check``
+     - predictor
+     - high in the cycle in which the flag takes ``coast_ahead``
+   * - ``first_test``
+     - predictor
+     - set by a coast command until its first test
+   * - ``coast_lost``
+     - predictor
+     - lost exit, read by the control when the command completes
+   * - ``command_frame_length`` (11 bits)
+     - predictor
+     - frame length latched at each command (bit 11 is always set)
+
+A test is counted at the cycle in which the live count is compared. In the
+final revision with ECO 1 the first test comes 29 cycles after the entry when
+a snapshot is restored and 14 when none is. The first loop test follows 7
+cycles later and each further one 8 cycles after the one before, one per
+prediction. With a restore the test after *n* predictions thus comes 28 +
+8\ *n* cycles after the entry. The base revision with ECO 1 compares every
+test one cycle earlier. After the final revision's test that ends the loop the
+command needs the following steps before the window can be armed:
 
 .. list-table::
    :header-rows: 1
@@ -165,9 +223,10 @@ be armed:
    * - total (95 after the first test)
      - 96
 
-The first window is therefore ready 124 + 8\ *n* cycles after the entry, and
-it is armed on time when the sample count has not passed its arm point by
-then. Each gain division takes 26 cycles from its start to its quotient.
+The first window is therefore ready 124 + 8\ *n* cycles after the entry in
+every revision, and it is armed on time when the sample count has not passed
+its arm point by then. Each gain division takes 26 cycles from its start to
+its quotient.
 
 In the base revision and release 1.0 the test has the first term alone. At one
 sample per cycle the window is then on time for up to 240 predictions, since
@@ -207,22 +266,50 @@ arm point. A pass can no longer be split, because the frame length is latched
 for the whole command.
 
 *K* is bounded on both sides. It must cover every sample that can arrive
-between the test and the arm, which gives *K* >= 96 at one sample per cycle.
-It must also leave the first term binding in every normal coast, so that each
-chooses the same frame as release 1.0. At the test after *n* predictions at
-most 27 + 8\ *n* samples have arrived since the entry, and a seed point that
-passes the first term lies at least 2,021 - 8\ *n* samples ahead of the live
-count. For the longest normal restore of about 155 predictions this gives *K*
-<= 781. *K* = 256 leaves 160 samples of margin at the arm and 525 on the entry
-term for that restore.
+after the last one in the live count and before the window is ready. It must
+also leave the first term binding in every normal coast, so that each chooses
+the same frame as the same revision without ECO 1. A seed point that passes
+the first term lies at least 2,048 samples less the live count ahead of the
+live count. At one sample per cycle and for the longest normal restore of
+about 155 predictions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Test after *n* predictions (cycles after the entry)
+     - Live count at the test, at most
+     - Lower bound of *K*
+     - Upper bound of *K*
+     - Margin of *K* = 256 at the arm
+     - Margin on the entry term
+   * - final with ECO 1
+     - 28 + 8\ *n*
+     - 27 + 8\ *n*
+     - 96
+     - 781
+     - 160
+     - 525
+   * - base with ECO 1
+     - 27 + 8\ *n*
+     - 25 + 8\ *n*
+     - 98
+     - 783
+     - 158
+     - 527
+
+The base revision with ECO 1 compares one cycle earlier and sees the samples
+through a register, so its count trails the final revision's by up to two
+samples. The margin of *K* covers both.
 
 In normal use the seed point at the first test lies less than *L* + 256
 samples after *E*, because the restored frame is at most one frame after a
 header that came before the entry. A first seed point more than 2,048 + *L*
 samples after *E* therefore comes only from a record far ahead of the sample
-count. The final revision with ECO 1 then finishes the command, sets the lost
-status bit and returns to idle without arming a window, about 125 cycles after
-the entry.
+count. With ECO 1 the predictor then finishes the command, the engine sets
+the lost status bit and returns to idle without arming a window, about 125
+cycles after the entry. The lost test reads the first test's distance and the
+latched frame length in the cycle after the first test.
 
 The first arm point of a coast with ECO 1 lies at most 2,048 + *L* samples
 after *E*, unless a record far behind keeps the predictor stepping for more
@@ -752,7 +839,9 @@ against 6,500 planned), whose register file has three read ports.
 The base's synthesized count therefore replaces the estimate as the planned
 size, and the final's planned size is the base's plus the interpolation,
 about 60,000 cells. The final synthesizes to 59,513 cells and 12,149
-flip-flops.
+flip-flops. The base revision with ECO 1 synthesizes to 56,370 cells and
+11,694 flip-flops, 426 cells and 41 flip-flops more than the frozen base
+(55,944 and 11,653).
 
 Utilization is the standard-cell area over the core area outside the macros
 (2,276,219 um2). At synthesis every flip-flop is counted at its scan size,
