@@ -75,13 +75,14 @@ $(LAYOUT_DIR)/2_5_pdn.odb: $(call stamps,flow/final/2_5_pdn.tcl flow/setup.tcl $
 	$(layout_env) $(PNR) -exit flow/final/2_5_pdn.tcl > $(LAYOUT_DIR)/logs/2_5_pdn.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/logs/2_5_pdn.log; exit 1; }
 	python3 scripts/compare_floorplan.py $(BASE_FLOORPLAN_DEF) $(LAYOUT_DIR)/2_5_pdn.def || { rm -f $@; exit 1; }
-else
+else ifneq ($(REVISION),base_eco1)
 $(eval $(call stage,2_1_floorplan,$(LAYOUT_NETLIST)))
 $(eval $(call stage,2_2_scan_swap,$(LAYOUT_DIR)/2_1_floorplan.odb))
 $(eval $(call stage,2_3_macro_place,$(LAYOUT_DIR)/2_2_scan_swap.odb))
 $(eval $(call stage,2_4_pin_place,$(LAYOUT_DIR)/2_3_macro_place.odb))
 $(eval $(call stage,2_5_pdn,$(LAYOUT_DIR)/2_4_pin_place.odb))
 endif
+ifneq ($(REVISION),base_eco1)
 $(eval $(call stage,3_1_global_place,$(LAYOUT_DIR)/2_5_pdn.odb $(timed)))
 $(eval $(call stage,3_2_scan_stitch,$(LAYOUT_DIR)/3_1_global_place.odb))
 $(eval $(call stage,3_3_detail_place,$(LAYOUT_DIR)/3_2_scan_stitch.odb $(timed)))
@@ -100,6 +101,41 @@ ifneq ($(filter final eco1,$(REVISION)),)
 $(eval $(call final_stage,5_4_fill,$(LAYOUT_DIR)/5_3_route.odb $(tree_timed) flow/global_route.tcl))
 else
 $(eval $(call stage,5_4_fill,$(LAYOUT_DIR)/5_3_route.odb))
+endif
+endif
+
+ifeq ($(REVISION),base_eco1)
+# The base with ECO 1 is the base's routed and filled database changed in place. The cells come from
+# the ECO 1 RTL synthesized again: the cones of its new and changed registers, down to the nets that
+# the base's layout already holds. Placed, clocked, stitched and routed by the ECO stage, the result
+# takes the place of the fill stage's database.
+ECO_START_DIR = build/galium_acq
+ECO_START = $(ECO_START_DIR)/6_final.odb
+ECO_START_NETLIST = $(ECO_START_DIR)/6_final.v
+ECO_START_SPEF = $(ECO_START_DIR)/6_final.spef
+ECO_START_CHAINS = $(ECO_START_DIR)/reports/3_2_scan_chains.rpt
+ECO_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+$(LAYOUT_DIR)/patch_cells.tcl: $(call stamps,$(SYNTH_NETLIST) $(ECO_START_NETLIST) flow/base_eco1/patch_cells.py)
+	@mkdir -p $(LAYOUT_DIR)/logs
+	python3 flow/base_eco1/patch_cells.py $(SYNTH_NETLIST) $(ECO_START_NETLIST) $(ECO_LIBERTY) $@ \
+	  | tee $(LAYOUT_DIR)/logs/patch_cells.log
+
+# clock arrivals of the base, in a session of its own, to compare the ECO's with
+$(LAYOUT_DIR)/base_clock_arrivals.txt: $(call stamps,$(ECO_START) $(ECO_START_SPEF) flow/base_eco1/base_arrivals.tcl \
+  flow/base_eco1/clock_arrivals.tcl $(tree_timed))
+	@mkdir -p $(LAYOUT_DIR)/logs
+	$(layout_env) START_DB=$(ECO_START) START_SPEF=$(ECO_START_SPEF) ARRIVALS=$@ \
+	  $(PNR) -exit flow/base_eco1/base_arrivals.tcl > $(LAYOUT_DIR)/logs/base_arrivals.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/base_arrivals.log; exit 1; }
+
+$(LAYOUT_DIR)/5_4_fill.odb: $(call stamps,flow/base_eco1/5_5_eco.tcl flow/base_eco1/clock_arrivals.tcl flow/setup.tcl \
+  flow/global_route.tcl $(tree_timed) $(ECO_START) $(ECO_START_CHAINS) $(LAYOUT_DIR)/patch_cells.tcl $(LAYOUT_DIR)/base_clock_arrivals.txt)
+	@mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
+	$(layout_env) START_DB=$(ECO_START) START_CHAINS=$(ECO_START_CHAINS) PATCH_CELLS=$(LAYOUT_DIR)/patch_cells.tcl \
+	  BASE_ARRIVALS=$(LAYOUT_DIR)/base_clock_arrivals.txt \
+	  $(PNR) -exit flow/base_eco1/5_5_eco.tcl > $(LAYOUT_DIR)/logs/5_5_eco.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/5_5_eco.log; exit 1; }
 endif
 
 
@@ -145,6 +181,10 @@ layout_inputs = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(wildcard flow/*.tcl flow/*.py 
 ifeq ($(REVISION),eco1)
 layout_inputs += flow/eco1/5_5_eco.tcl $(ECO_START) $(ECO_START_CHAINS) $(IN_PLACE_DIR)/patch_cells.tcl
 endif
+ifeq ($(REVISION),base_eco1)
+layout_inputs += $(SYNTH_NETLIST) $(wildcard flow/base_eco1/*) $(ECO_START) $(ECO_START_NETLIST) $(ECO_START_SPEF) \
+  $(ECO_START_CHAINS) $(LAYOUT_DIR)/patch_cells.tcl $(LAYOUT_DIR)/base_clock_arrivals.txt
+endif
 ifneq ($(filter final eco1,$(REVISION)),)
 layout_inputs += $(wildcard flow/final/*.tcl) scripts/compare_floorplan.py \
   $(BASE_FLOORPLAN) $(BASE_FLOORPLAN_DEF) $(LAYOUT_DIR)/base_floorplan.tcl
@@ -166,8 +206,9 @@ $(LAYOUT_DIR)/reports/3_3_detail_place.png: $(call stamps,flow/picture.tcl $(LAY
 	  $(OPENROAD) -exit -no_init flow/picture.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/logs/picture.log; exit 1; }
 
-# floorplan and scan targets, on the last placed DEF unless CHECK_DEF names another
-CHECK_DEF ?= $(LAYOUT_DIR)/3_3_detail_place.def
+# floorplan and scan targets, on the last placed DEF unless CHECK_DEF names another; the base with
+# ECO 1 is never placed on its own, so its routed DEF serves
+CHECK_DEF ?= $(LAYOUT_DIR)/$(if $(filter base_eco1,$(REVISION)),6_final,3_3_detail_place).def
 
 .PHONY: floorplan global-place place place-report place-picture check-floorplan FORCE
 floorplan: $(LAYOUT_DIR)/2_5_pdn.odb
