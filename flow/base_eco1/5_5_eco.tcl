@@ -634,7 +634,7 @@ proc take_free_sites {cells} {
   }
 }
 
-proc legalize {new_insts max_displacement} {
+proc legalize {new_insts max_displacement {wire_places 0}} {
   set block [ord::get_db_block]
   set fill [fill_record]
   foreach entry $fill {
@@ -645,6 +645,19 @@ proc legalize {new_insts max_displacement} {
     if {[lsearch -exact $new_insts $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
+    }
+  }
+  # First places of the whole patch by the least wire length to everything that it joins, with every
+  # start cell fixed; then registers go halfway back towards their clock leaves and read buffers back
+  # beside their drivers. Cells spread around one point per group made a carry chain of 28 gates
+  # cross its group 28 times.
+  if {$wire_places} {
+    global_placement -skip_nesterov_place
+    foreach {inst pin} $::pinned {
+      lassign $pin place share
+      lassign [centre $inst] x y
+      $inst setLocation [expr {round([lindex [$inst getLocation] 0] + ([lindex $place 0] - $x) * $share)}] \
+        [expr {round([lindex [$inst getLocation] 1] + ([lindex $place 1] - $y) * $share)}]
     }
   }
   take_free_sites $new_insts
@@ -690,7 +703,14 @@ foreach inst $new_insts {
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
 }
-set fill_removed [legalize $new_insts 60]
+set pinned [dict create]
+foreach flop $flops {
+  dict set pinned $flop [list [dict get $target $flop] 0.5]
+}
+dict for {tap place} $taps {
+  dict set pinned $tap [list $place 1.0]
+}
+set fill_removed [legalize $new_insts 60 1]
 set farthest 0
 foreach inst $new_insts {
   set far [distance [centre $inst] [dict get $target $inst]]
@@ -879,25 +899,25 @@ proc route_touched {round} {
     error "the ECO left $markers router markers, see $::env(REPORTS_DIR)/5_5_eco_drc_$round.rpt"
   }
 }
-route_touched 1
-
 # antennas of the rerouted nets, repaired on their global routes with a second detailed route
-set violations [check_antennas -report_file $::env(REPORTS_DIR)/5_5_antenna.rpt]
-puts "antenna violations after routing: $violations"
-if {$violations} {
-  global_route -start_incremental
-  repair_antennas sg13g2_antennanp -ratio_margin 20
-  set new_insts [new_cells]
-  set fill_removed [lsort -unique [concat $fill_removed [legalize $new_insts 20]]]
-  route_touched antenna
+proc route_round {round} {
+  route_touched $round
   set violations [check_antennas -report_file $::env(REPORTS_DIR)/5_5_antenna.rpt]
-  puts "antenna violations after repair: $violations"
-}
+  puts "round $round: antenna violations after routing: $violations"
+  if {$violations} {
+    global_route -start_incremental
+    repair_antennas sg13g2_antennanp -ratio_margin 20
+    set ::fill_removed [lsort -unique [concat $::fill_removed [legalize [new_cells] 20]]]
+    route_touched ${round}_antenna
+    set violations [check_antennas -report_file $::env(REPORTS_DIR)/5_5_antenna.rpt]
+    puts "round $round: antenna violations after repair: $violations"
+  }
 
-# fill where new cells left gaps, and supplies
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
+  # fill where new cells left gaps, and supplies
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement -verbose
+}
 
 # the whole layout extracted and timed at both corners, and every clock pin's arrival against the
 # base's, since the router also moves wires of nets that the ECO did not touch
@@ -927,7 +947,45 @@ proc time_extracted {round} {
   puts [exec head -2 $report]
   puts [exec head -2 $::env(REPORTS_DIR)/5_5_clock_arrivals_$round.rpt]
 }
+
+proc worst_slack {limit} {
+  with_output_to_variable text {report_worst_slack $limit -digits 3}
+  regexp {(-?[0-9.]+)\s*$} [string trim $text] -> slack
+  return $slack
+}
+
+# The patch's own paths are repaired on the extracted wires, with every start cell and net held,
+# then the cells that changed are placed and their nets routed again, up to two more rounds.
+route_round 1
 time_extracted 1
+for {set round 2} {$round <= 3} {incr round} {
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  puts "after round [expr {$round - 1}]: setup $setup ns, hold $hold ns"
+  if {$setup >= 0.05 && $hold >= 0.01} {
+    break
+  }
+  global_route -start_incremental
+  set widths [dict create]
+  foreach inst [new_cells] {
+    dict set widths [$inst getName] [[$inst getMaster] getWidth]
+  }
+  hold_start 1
+  repair_design -slew_margin 10 -cap_margin 15
+  repair_timing -setup -setup_margin 0.1 -skip_cell_moves -skip_placing_again -max_passes 100
+  repair_timing -hold -hold_margin 0.02 -skip_cell_moves -skip_placing_again
+  hold_start 0
+  set changed {}
+  foreach inst [new_cells] {
+    if {![dict exists $widths [$inst getName]] || [dict get $widths [$inst getName]] != [[$inst getMaster] getWidth]} {
+      lappend changed $inst
+    }
+  }
+  puts "round $round: [llength $changed] cells added or sized by the repair"
+  set fill_removed [lsort -unique [concat $fill_removed [legalize $changed 40]]]
+  route_round $round
+  time_extracted $round
+}
 
 set report [open $::env(REPORTS_DIR)/5_5_eco_cells.rpt w]
 puts $report "added [llength [new_cells]]"
