@@ -84,13 +84,11 @@ clean:
 	rm -rf build/*
 
 # placed database held to the flow's own rules: no constraint that matches nothing,
-# legal macros, every supply pin connected; also writes the placed netlist. The base with ECO 1 is
-# changed in place on a routed database, which is checked instead.
-PLACED_STAGE := $(if $(filter base_eco1,$(REVISION)),6_final,3_3_detail_place)
-PLACED_NETLIST := $(BUILD)/$(PLACED_STAGE)$(if $(filter base_eco1,$(REVISION)),_checked).v
+# legal macros, every supply pin connected; also writes the placed netlist
+PLACED_NETLIST := $(BUILD)/3_3_detail_place.v
 
-check-placed: $(BUILD)/$(PLACED_STAGE).odb
-	$(layout_env) CHECK_ODB=$(BUILD)/$(PLACED_STAGE).odb CHECK_NETLIST=$(PLACED_NETLIST) \
+check-placed: $(BUILD)/3_3_detail_place.odb
+	$(layout_env) CHECK_ODB=$(BUILD)/3_3_detail_place.odb CHECK_NETLIST=$(PLACED_NETLIST) \
 	  $(PNR) -exit flow/check_placed.tcl > $(BUILD)/logs/check_placed.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/check_placed.log; exit 1; }
 	! grep -E 'STA-[0-9]+\].*(not found|does nothing)' $(BUILD)/logs/check_placed.log

@@ -48,8 +48,9 @@ timed = flow/timing.tcl $(LAYOUT_SDC)
 BASE_FLOORPLAN = build/galium_acq/2_5_pdn.odb
 BASE_FLOORPLAN_DEF = build/galium_acq/2_5_pdn.def
 
-ifneq ($(filter final eco1,$(REVISION)),)
-# the final netlist, or the final revision with ECO 1, in the base's outline, rows, macros, pins and grid
+ifneq ($(filter final eco1 base_eco1,$(REVISION)),)
+# the final netlist, the final revision with ECO 1 or the base with ECO 1, in the base's outline, rows,
+# macros, pins and grid
 # the router holds one design a session, so the base's database is read in a session of its own and
 # handed to the stages as a Tcl record; the DEF with the grid must match the base's, or the stage fails
 $(LAYOUT_DIR)/base_floorplan.tcl: $(call stamps,flow/final/read_base.tcl $(BASE_FLOORPLAN))
@@ -75,14 +76,13 @@ $(LAYOUT_DIR)/2_5_pdn.odb: $(call stamps,flow/final/2_5_pdn.tcl flow/setup.tcl $
 	$(layout_env) $(PNR) -exit flow/final/2_5_pdn.tcl > $(LAYOUT_DIR)/logs/2_5_pdn.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/logs/2_5_pdn.log; exit 1; }
 	python3 scripts/compare_floorplan.py $(BASE_FLOORPLAN_DEF) $(LAYOUT_DIR)/2_5_pdn.def || { rm -f $@; exit 1; }
-else ifneq ($(REVISION),base_eco1)
+else
 $(eval $(call stage,2_1_floorplan,$(LAYOUT_NETLIST)))
 $(eval $(call stage,2_2_scan_swap,$(LAYOUT_DIR)/2_1_floorplan.odb))
 $(eval $(call stage,2_3_macro_place,$(LAYOUT_DIR)/2_2_scan_swap.odb))
 $(eval $(call stage,2_4_pin_place,$(LAYOUT_DIR)/2_3_macro_place.odb))
 $(eval $(call stage,2_5_pdn,$(LAYOUT_DIR)/2_4_pin_place.odb))
 endif
-ifneq ($(REVISION),base_eco1)
 $(eval $(call stage,3_1_global_place,$(LAYOUT_DIR)/2_5_pdn.odb $(timed)))
 $(eval $(call stage,3_2_scan_stitch,$(LAYOUT_DIR)/3_1_global_place.odb))
 $(eval $(call stage,3_3_detail_place,$(LAYOUT_DIR)/3_2_scan_stitch.odb $(timed)))
@@ -96,19 +96,20 @@ $(eval $(call stage,4_3_hold,$(LAYOUT_DIR)/4_2_repair.odb $(tree_timed)))
 $(eval $(call stage,5_1_grt,$(LAYOUT_DIR)/4_3_hold.odb $(tree_timed) flow/global_route.tcl))
 $(eval $(call stage,5_2_antenna,$(LAYOUT_DIR)/5_1_grt.odb $(tree_timed) flow/global_route.tcl))
 $(eval $(call stage,5_3_route,$(LAYOUT_DIR)/5_2_antenna.odb $(tree_timed)))
-ifneq ($(filter final eco1,$(REVISION)),)
+ifneq ($(filter final eco1 base_eco1,$(REVISION)),)
 # the final's fill stage first repairs the clock pin slew of a few leaves on the routed database
 $(eval $(call final_stage,5_4_fill,$(LAYOUT_DIR)/5_3_route.odb $(tree_timed) flow/global_route.tcl))
 else
 $(eval $(call stage,5_4_fill,$(LAYOUT_DIR)/5_3_route.odb))
 endif
-endif
 
 ifeq ($(REVISION),base_eco1)
-# The base with ECO 1 is the base's routed and filled database changed in place. The cells come from
-# the ECO 1 RTL synthesized again: the cones of its new and changed registers, down to the nets that
-# the base's layout already holds. Placed, clocked, stitched and routed by the ECO stage, the result
-# takes the place of the fill stage's database.
+# ECO 1 as a change of the base's routed and filled database, in a folder of its own. The cells come
+# from the ECO 1 RTL synthesized again: the cones of its new and changed registers, down to the nets
+# that the base's layout already holds. It missed setup on the patch's own paths in three attempts
+# (the run record of the base with ECO 1), so the level is laid out in full on the base's floorplan
+# instead, as the final revision is; this stage stays for that record.
+BASE_ECO1_IN_PLACE_DIR = build/galium_acq_eco1_in_place
 ECO_START_DIR = build/galium_acq
 ECO_START = $(ECO_START_DIR)/6_final.odb
 ECO_START_NETLIST = $(ECO_START_DIR)/6_final.v
@@ -116,26 +117,35 @@ ECO_START_SPEF = $(ECO_START_DIR)/6_final.spef
 ECO_START_CHAINS = $(ECO_START_DIR)/reports/3_2_scan_chains.rpt
 ECO_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-$(LAYOUT_DIR)/patch_cells.tcl: $(call stamps,$(SYNTH_NETLIST) $(ECO_START_NETLIST) flow/base_eco1/patch_cells.py)
-	@mkdir -p $(LAYOUT_DIR)/logs
-	python3 flow/base_eco1/patch_cells.py $(SYNTH_NETLIST) $(ECO_START_NETLIST) $(ECO_LIBERTY) $@ \
-	  | tee $(LAYOUT_DIR)/logs/patch_cells.log
+$(BASE_ECO1_IN_PLACE_DIR)/patch_cells.tcl: $(call stamps,$(BASE_ECO1_PATCH_NETLIST) $(ECO_START_NETLIST) flow/base_eco1/patch_cells.py)
+	@mkdir -p $(BASE_ECO1_IN_PLACE_DIR)/logs
+	python3 flow/base_eco1/patch_cells.py $(BASE_ECO1_PATCH_NETLIST) $(ECO_START_NETLIST) $(ECO_LIBERTY) $@ \
+	  | tee $(BASE_ECO1_IN_PLACE_DIR)/logs/patch_cells.log
 
 # clock arrivals of the base, in a session of its own, to compare the ECO's with
-$(LAYOUT_DIR)/base_clock_arrivals.txt: $(call stamps,$(ECO_START) $(ECO_START_SPEF) flow/base_eco1/base_arrivals.tcl \
+$(BASE_ECO1_IN_PLACE_DIR)/base_clock_arrivals.txt: $(call stamps,$(ECO_START) $(ECO_START_SPEF) flow/base_eco1/base_arrivals.tcl \
   flow/base_eco1/clock_arrivals.tcl $(tree_timed))
-	@mkdir -p $(LAYOUT_DIR)/logs
-	$(layout_env) START_DB=$(ECO_START) START_SPEF=$(ECO_START_SPEF) ARRIVALS=$@ \
-	  $(PNR) -exit flow/base_eco1/base_arrivals.tcl > $(LAYOUT_DIR)/logs/base_arrivals.log 2>&1 \
-	  || { tail -20 $(LAYOUT_DIR)/logs/base_arrivals.log; exit 1; }
+	@mkdir -p $(BASE_ECO1_IN_PLACE_DIR)/logs
+	$(layout_env) RESULTS_DIR=$(BASE_ECO1_IN_PLACE_DIR) START_DB=$(ECO_START) START_SPEF=$(ECO_START_SPEF) ARRIVALS=$@ \
+	  $(PNR) -exit flow/base_eco1/base_arrivals.tcl > $(BASE_ECO1_IN_PLACE_DIR)/logs/base_arrivals.log 2>&1 \
+	  || { tail -20 $(BASE_ECO1_IN_PLACE_DIR)/logs/base_arrivals.log; exit 1; }
 
-$(LAYOUT_DIR)/5_4_fill.odb: $(call stamps,flow/base_eco1/5_5_eco.tcl flow/base_eco1/clock_arrivals.tcl flow/setup.tcl \
-  flow/global_route.tcl $(tree_timed) $(ECO_START) $(ECO_START_CHAINS) $(LAYOUT_DIR)/patch_cells.tcl $(LAYOUT_DIR)/base_clock_arrivals.txt)
-	@mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
-	$(layout_env) START_DB=$(ECO_START) START_CHAINS=$(ECO_START_CHAINS) PATCH_CELLS=$(LAYOUT_DIR)/patch_cells.tcl \
-	  BASE_ARRIVALS=$(LAYOUT_DIR)/base_clock_arrivals.txt \
-	  $(PNR) -exit flow/base_eco1/5_5_eco.tcl > $(LAYOUT_DIR)/logs/5_5_eco.log 2>&1 \
-	  || { tail -20 $(LAYOUT_DIR)/logs/5_5_eco.log; exit 1; }
+$(BASE_ECO1_IN_PLACE_DIR)/5_4_fill.odb: $(call stamps,flow/base_eco1/5_5_eco.tcl flow/base_eco1/clock_arrivals.tcl flow/setup.tcl \
+  flow/global_route.tcl $(tree_timed) $(ECO_START) $(ECO_START_CHAINS) $(BASE_ECO1_IN_PLACE_DIR)/patch_cells.tcl $(BASE_ECO1_IN_PLACE_DIR)/base_clock_arrivals.txt)
+	@mkdir -p $(BASE_ECO1_IN_PLACE_DIR)/logs $(BASE_ECO1_IN_PLACE_DIR)/reports
+	$(layout_env) RESULTS_DIR=$(BASE_ECO1_IN_PLACE_DIR) REPORTS_DIR=$(BASE_ECO1_IN_PLACE_DIR)/reports \
+	  START_DB=$(ECO_START) START_CHAINS=$(ECO_START_CHAINS) PATCH_CELLS=$(BASE_ECO1_IN_PLACE_DIR)/patch_cells.tcl \
+	  BASE_ARRIVALS=$(BASE_ECO1_IN_PLACE_DIR)/base_clock_arrivals.txt \
+	  $(PNR) -exit flow/base_eco1/5_5_eco.tcl > $(BASE_ECO1_IN_PLACE_DIR)/logs/5_5_eco.log 2>&1 \
+	  || { tail -20 $(BASE_ECO1_IN_PLACE_DIR)/logs/5_5_eco.log; exit 1; }
+
+$(BASE_ECO1_IN_PLACE_DIR)/6_final.odb: $(BASE_ECO1_IN_PLACE_DIR)/5_4_fill.odb flow/6_final.tcl
+	$(layout_env) RESULTS_DIR=$(BASE_ECO1_IN_PLACE_DIR) REPORTS_DIR=$(BASE_ECO1_IN_PLACE_DIR)/reports $(PNR) -exit flow/6_final.tcl \
+	  > $(BASE_ECO1_IN_PLACE_DIR)/logs/6_final.log 2>&1 || { tail -20 $(BASE_ECO1_IN_PLACE_DIR)/logs/6_final.log; exit 1; }
+
+.PHONY: base-eco1-in-place
+base-eco1-in-place: $(BASE_ECO1_IN_PLACE_DIR)/6_final.odb
+	head -4 $(BASE_ECO1_IN_PLACE_DIR)/reports/6_final_timing.rpt
 endif
 
 
@@ -182,10 +192,10 @@ ifeq ($(REVISION),eco1)
 layout_inputs += flow/eco1/5_5_eco.tcl $(ECO_START) $(ECO_START_CHAINS) $(IN_PLACE_DIR)/patch_cells.tcl
 endif
 ifeq ($(REVISION),base_eco1)
-layout_inputs += $(SYNTH_NETLIST) $(wildcard flow/base_eco1/*) $(ECO_START) $(ECO_START_NETLIST) $(ECO_START_SPEF) \
-  $(ECO_START_CHAINS) $(LAYOUT_DIR)/patch_cells.tcl $(LAYOUT_DIR)/base_clock_arrivals.txt
+layout_inputs += $(BASE_ECO1_PATCH_NETLIST) $(wildcard flow/base_eco1/*) $(ECO_START) $(ECO_START_NETLIST) $(ECO_START_SPEF) \
+  $(ECO_START_CHAINS) $(BASE_ECO1_IN_PLACE_DIR)/patch_cells.tcl $(BASE_ECO1_IN_PLACE_DIR)/base_clock_arrivals.txt
 endif
-ifneq ($(filter final eco1,$(REVISION)),)
+ifneq ($(filter final eco1 base_eco1,$(REVISION)),)
 layout_inputs += $(wildcard flow/final/*.tcl) scripts/compare_floorplan.py \
   $(BASE_FLOORPLAN) $(BASE_FLOORPLAN_DEF) $(LAYOUT_DIR)/base_floorplan.tcl
 endif
@@ -206,9 +216,8 @@ $(LAYOUT_DIR)/reports/3_3_detail_place.png: $(call stamps,flow/picture.tcl $(LAY
 	  $(OPENROAD) -exit -no_init flow/picture.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/logs/picture.log; exit 1; }
 
-# floorplan and scan targets, on the last placed DEF unless CHECK_DEF names another; the base with
-# ECO 1 is never placed on its own, so its routed DEF serves
-CHECK_DEF ?= $(LAYOUT_DIR)/$(if $(filter base_eco1,$(REVISION)),6_final,3_3_detail_place).def
+# floorplan and scan targets, on the last placed DEF unless CHECK_DEF names another
+CHECK_DEF ?= $(LAYOUT_DIR)/3_3_detail_place.def
 
 .PHONY: floorplan global-place place place-report place-picture check-floorplan FORCE
 floorplan: $(LAYOUT_DIR)/2_5_pdn.odb

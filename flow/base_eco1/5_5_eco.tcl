@@ -132,13 +132,11 @@ foreach cell $patch_cells {
 puts "patch: [llength $new_insts] cells, [llength $flops] of them registers"
 
 # rewired pins of start cells; the nets they leave are swept below
-set left_nets {}
 set left_net_names {}
 set rewired_cells {}
 foreach entry $changed_pins {
   lassign $entry name pin net
   set iterm [[find_inst $name] findITerm $pin]
-  lappend left_nets [$iterm getNet]
   lappend left_net_names [[$iterm getNet] getName]
   $iterm disconnect
   if {[llength $net] > 1} {
@@ -155,11 +153,11 @@ puts "rewired pins of start cells: [llength $changed_pins]"
 # Logic that only the old next states read is swept: a gate whose outputs drive nothing goes, and the
 # walk goes on through its inputs.
 set swept {}
-set queue $left_nets
+set queue $left_net_names
 while {[llength $queue]} {
-  set net [lindex $queue 0]
+  set net [$block findNet [lindex $queue 0]]
   set queue [lrange $queue 1 end]
-  if {[$net isSpecial] || [load_count $net] > 0} {
+  if {$net eq "NULL" || [$net isSpecial] || [load_count $net] > 0} {
     continue
   }
   set inst [driver $net]
@@ -179,7 +177,7 @@ while {[llength $queue]} {
     }
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend queue [$iterm getNet]
+        lappend queue [[$iterm getNet] getName]
         lappend left_net_names [[$iterm getNet] getName]
       }
     }
@@ -298,10 +296,16 @@ proc clear {point} {
 
 proc centre_of {points} {
   set best ""
-  foreach candidate [lsort -unique $points] {
-    if {![clear $candidate]} {
-      continue
+  set candidates {}
+  foreach point [lsort -unique $points] {
+    if {[clear $point]} {
+      lappend candidates $point
     }
+  }
+  if {![llength $candidates]} {
+    set candidates [lsort -unique $points]
+  }
+  foreach candidate $candidates {
     set total 0
     foreach point $points {
       incr total [distance $candidate $point]
