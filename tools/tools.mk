@@ -39,6 +39,17 @@ $(ECO_PATCH_NETLIST): flow/eco1/patch_logic.sv flow/eco1/patch_logic.sdc tools/s
 	$(SYNTH) top eco1_patch files $(ECO_PATCH_DIR)/files.f sdc flow/eco1/patch_logic.sdc out $(ECO_PATCH_DIR) \
 	  > $(ECO_PATCH_DIR)/synth.log 2>&1 || { tail -40 $(ECO_PATCH_DIR)/synth.log; exit 1; }
 
+# the base with ECO 1 once more, with the paths into its new compare and count registers held short,
+# for the cones that the in-place stage copies; sign-off still reads the build above
+BASE_ECO1_PATCH_DIR = build/galium_acq_eco1_in_place/patch
+BASE_ECO1_PATCH_NETLIST = $(BASE_ECO1_PATCH_DIR)/$(TOP).v
+
+$(BASE_ECO1_PATCH_NETLIST): $(RTL_FILES) $(FUNC_SDC) flow/base_eco1/patch.sdc tools/synth.tcl
+	mkdir -p $(BASE_ECO1_PATCH_DIR)
+	printf '%s\n' $(RTL_FILES) > $(BASE_ECO1_PATCH_DIR)/files.f
+	$(SYNTH) top $(TOP) files $(BASE_ECO1_PATCH_DIR)/files.f sdc flow/base_eco1/patch.sdc out $(BASE_ECO1_PATCH_DIR) \
+	  > $(BASE_ECO1_PATCH_DIR)/synth.log 2>&1 || { tail -40 $(BASE_ECO1_PATCH_DIR)/synth.log; exit 1; }
+
 .PHONY: synth synth-hierarchy equiv
 synth: $(SYNTH_NETLIST)
 
