@@ -143,8 +143,19 @@ $(BASE_ECO1_IN_PLACE_DIR)/6_final.odb: $(BASE_ECO1_IN_PLACE_DIR)/5_4_fill.odb fl
 	$(layout_env) RESULTS_DIR=$(BASE_ECO1_IN_PLACE_DIR) REPORTS_DIR=$(BASE_ECO1_IN_PLACE_DIR)/reports $(PNR) -exit flow/6_final.tcl \
 	  > $(BASE_ECO1_IN_PLACE_DIR)/logs/6_final.log 2>&1 || { tail -20 $(BASE_ECO1_IN_PLACE_DIR)/logs/6_final.log; exit 1; }
 
+# the patch's groups and their surroundings, new cells and the nets routed again in colour, for the
+# run record
+$(BASE_ECO1_IN_PLACE_DIR)/reports/eco_objects.txt: $(BASE_ECO1_IN_PLACE_DIR)/6_final.odb $(ECO_START_NETLIST) flow/base_eco1/eco_objects.py
+	python3 flow/base_eco1/eco_objects.py $(ECO_START_NETLIST) $(BASE_ECO1_IN_PLACE_DIR)/6_final.v $@
+
+$(BASE_ECO1_IN_PLACE_DIR)/reports/eco_region.png: $(BASE_ECO1_IN_PLACE_DIR)/reports/eco_objects.txt flow/base_eco1/picture_eco.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) PICTURE_DEF=$(BASE_ECO1_IN_PLACE_DIR)/6_final.def \
+	  PICTURE_OBJECTS=$< PICTURE=$@ PICTURE_AREA="1150 300 1950 1000" PICTURE_WIDTH=1000 \
+	  $(OPENROAD) -exit -no_init flow/base_eco1/picture_eco.tcl > $(BASE_ECO1_IN_PLACE_DIR)/logs/picture_eco.log 2>&1 \
+	  || { tail -20 $(BASE_ECO1_IN_PLACE_DIR)/logs/picture_eco.log; exit 1; }
+
 .PHONY: base-eco1-in-place
-base-eco1-in-place: $(BASE_ECO1_IN_PLACE_DIR)/6_final.odb
+base-eco1-in-place: $(BASE_ECO1_IN_PLACE_DIR)/6_final.odb $(BASE_ECO1_IN_PLACE_DIR)/reports/eco_region.png
 	head -4 $(BASE_ECO1_IN_PLACE_DIR)/reports/6_final_timing.rpt
 endif
 

@@ -1,4 +1,4 @@
-# the grid and its feed points are the base's, since the level is the base's routed layout changed in place
+# the grid and its feed points are the base's, taken over with its floorplan
 include = ["signoff/galium_acq_eco1.limits.toml", "signoff/galium_acq.power.toml"]
 design = "designs/galium_acq_eco1.json"
 patience = 2
@@ -9,10 +9,13 @@ synth = "build/galium_acq_eco1/synth/galium_acq.v"
 def = "build/galium_acq_eco1/6_final.def"
 gds = "build/galium_acq_eco1/6_final.gds"
 
+# ECO 1 could not close in place on the base's routed layout (the run record of the base with
+# ECO 1), so the level is laid out in full on the base's floorplan, as the final revision with ECO 1
+# is, and the neighbouring blocks keep building against the base's outline and pins
 [frozen]
 start = "build/galium_acq/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "ECO 1 is made in place on the base's routed layout, so every start cell, pin and clock tree cell stays where the base put it"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the base with ECO 1 is laid out in the base's outline with every pin where the base put it"
 
 [[mode]]
 name = "func"

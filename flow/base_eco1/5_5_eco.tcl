@@ -986,6 +986,9 @@ for {set round 2} {$round <= 3} {incr round} {
     }
   }
   puts "round $round: [llength $changed] cells added or sized by the repair"
+  if {![llength $changed]} {
+    break
+  }
   set fill_removed [lsort -unique [concat $fill_removed [legalize $changed 40]]]
   route_round $round
   time_extracted $round
