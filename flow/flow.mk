@@ -148,11 +148,9 @@ $(BASE_ECO1_IN_PLACE_DIR)/6_final.odb: $(BASE_ECO1_IN_PLACE_DIR)/5_4_fill.odb fl
 $(BASE_ECO1_IN_PLACE_DIR)/reports/eco_objects.txt: $(BASE_ECO1_IN_PLACE_DIR)/6_final.odb $(ECO_START_NETLIST) flow/base_eco1/eco_objects.py
 	python3 flow/base_eco1/eco_objects.py $(ECO_START_NETLIST) $(BASE_ECO1_IN_PLACE_DIR)/6_final.v $@
 
-$(BASE_ECO1_IN_PLACE_DIR)/reports/eco_region.png: $(BASE_ECO1_IN_PLACE_DIR)/reports/eco_objects.txt flow/base_eco1/picture_eco.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) PICTURE_DEF=$(BASE_ECO1_IN_PLACE_DIR)/6_final.def \
-	  PICTURE_OBJECTS=$< PICTURE=$@ PICTURE_AREA="1150 300 1950 1000" PICTURE_WIDTH=1000 \
-	  $(OPENROAD) -exit -no_init flow/base_eco1/picture_eco.tcl > $(BASE_ECO1_IN_PLACE_DIR)/logs/picture_eco.log 2>&1 \
-	  || { tail -20 $(BASE_ECO1_IN_PLACE_DIR)/logs/picture_eco.log; exit 1; }
+$(BASE_ECO1_IN_PLACE_DIR)/reports/eco_region.png: $(BASE_ECO1_IN_PLACE_DIR)/reports/eco_objects.txt flow/base_eco1/picture_eco.py
+	python3 flow/base_eco1/picture_eco.py $(BASE_ECO1_IN_PLACE_DIR)/6_final.def $< $@ 1150 300 1950 1000 1000 \
+	  $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(layout_macros),$(SRAM_DIR)/lef/$(macro).lef)
 
 .PHONY: base-eco1-in-place
 base-eco1-in-place: $(BASE_ECO1_IN_PLACE_DIR)/6_final.odb $(BASE_ECO1_IN_PLACE_DIR)/reports/eco_region.png

@@ -971,8 +971,10 @@ for {set round 2} {$round <= 3} {incr round} {
   }
   global_route -start_incremental
   set widths [dict create]
+  set wiring [dict create]
   foreach inst [new_cells] {
     dict set widths [$inst getName] [[$inst getMaster] getWidth]
+    dict set wiring [$inst getName] [lmap iterm [$inst getITerms] {$iterm getNet}]
   }
   hold_start 1
   repair_design -slew_margin 10 -cap_margin 15
@@ -985,8 +987,18 @@ for {set round 2} {$round <= 3} {incr round} {
       lappend changed $inst
     }
   }
-  puts "round $round: [llength $changed] cells added or sized by the repair"
-  if {![llength $changed]} {
+  set rewired 0
+  dict for {name nets} $wiring {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [lmap iterm [$inst getITerms] {$iterm getNet}] ne $nets} {
+      incr rewired
+    }
+  }
+  puts "round $round: [llength $changed] cells added or sized by the repair, [expr {$rewired - [llength $changed]}] more rewired"
+
+  # A repair that changed nothing ends the rounds. Pin swaps count as changes, since their nets
+  # must be routed again.
+  if {![llength $changed] && !$rewired} {
     break
   }
   set fill_removed [lsort -unique [concat $fill_removed [legalize $changed 40]]]
