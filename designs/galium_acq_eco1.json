@@ -68,7 +68,8 @@
       "+test=random +seed=8",
       "+test=random +seed=9",
       "+test=random +seed=10",
-      "+test=resets +seed=11"
+      "+test=resets +seed=11",
+      "+test=late_window +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
