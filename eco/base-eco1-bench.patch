@@ -369,7 +369,7 @@ index 9809151..62ea657 100644
 +  endtask
 +
 +  // records behind by 2048 frames (far past the margin of about 240 predictions), by 226 (inside it) and by 246 and 251
-+  // (just past it). After 226 passes the seed point lies 276 samples ahead of the live count, after 246 and 251 it lies
++  // (just past it). After 226 passes the seed point lies 278 samples ahead of the live count, after 246 and 251 it lies
 +  // behind it, and after 251 the command would also end past the arm point. A lead of 42 leaves exactly 256 at the last
 +  // test and 41 leaves 255, because the live count trails the sample count by two cycles at the test.
 +  // +part=behind, ahead or length runs one part alone
