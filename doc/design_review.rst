@@ -2,8 +2,9 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work started,
-again after a second reading of the plan raised five more cases, and a third
-time for the final revision's peak interpolation. Each
+again after a second reading of the plan raised five more cases, a third
+time for the final revision's peak interpolation, and once each for ECO 1 in
+the final revision and in the base. Each
 row gives the failing case, its severity, the fix, and the testbench run or
 layout run that covers it. Bench runs are named by their plusargs.
 
@@ -213,3 +214,36 @@ the bench may hold twelve runs at most.
      - minor
      - The cells stay; the RTL assertion ``lowest_offset_zero`` holds the offset at 0 whenever the interpolation starts, and the rule's mutants are equivalent for that reason.
      - the assertion in every run of the ECO bench; the stale-word part of ``test=interpolation,seed=12`` now gets a window one frame later, on time, with every offset scored (the old and new outcomes are in the ECO 1 run record)
+
+
+Review of ECO 1 in the base
+---------------------------
+
+The bench runs below are those of the base with ECO 1: the base's bench with
+``eco/base-eco1-bench.patch`` applied, whose twelfth run is
+``test=late_window,seed=12``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A second-term bit registered after its comparison reaches the flag one cycle after the loop's jump (word 80) has read it, so the jump reads the first term alone. With a record about 2,000,000 samples behind, the loop ends on the first term and the window is about 2,000 samples late, which keeps the lanes busy for 2\ :sup:`24` samples.
+     - serious
+     - The bit is taken into ``coast_ahead`` while the flag step (word 77) executes, from the old distance plus the latched frame length less the live count, and the flag takes it in the next cycle, before the jump. The live count is compared one cycle earlier than in the final revision with ECO 1, which *K*'s margin covers (specification, Coast entry).
+     - ``test=late_window,seed=12``, part ``behind``: the record 2,048 frames behind arms on the model's arm point; a copy with a plain register stage after the comparison fails it with the window still open 300 samples after the model's window, as the base as released does
+   * - P2
+     - The coast entry strobe reached the 24 live-count registers from control's timeout compare through the entry decision, and the sample strobe from the NCO at the west edge, in one cycle. In the final revision's in-place attempt that path missed setup by 0.75 ns.
+     - serious
+     - ``control.pred_coast_start`` and ``nco.sample_strobe`` register both strobes beside their drivers, and they reach the live count together a cycle late. The sample index is then *E* + *n* + *v* (specification, Coast entry).
+     - the level's sign-off (slack) and ``test=late_window,seed=12``, whose boundary coasts at 256 and 255 samples of lead choose the model's frames; ``engine_behind.txt`` of the model fails on a copy with the count one cycle early or late
+   * - P3
+     - An incremental route also moves neighbouring wires and clock trunks, while the plan timed unchanged nets on the base's extraction, with 31 ps of hold slack in the base.
+     - moderate
+     - After each route the in-place stage extracts the whole layout, times it at both corners and compares each clock pin's arrival with the base's. In the third in-place attempt the operand registers arrived up to 0.282 ns late and insertion reached 3.030 ns, so the level is laid out in full on the base's floorplan, where the tree is built anew.
+     - the in-place attempts' clock-arrival comparison in the run record of the base with ECO 1, and the level's sign-off (slack, clocks) on the full layout

@@ -2,15 +2,47 @@ Galium-ACQ integration
 ======================
 
 Galium-ACQ is delivered as a hard block with its own supply grid and its pins
-on the die edge. It ships in two revisions, the base and the final, which
-share the outline, the pins and the supply stripes, so the chip and the
-neighbouring blocks are built once against the base and take the final
-without change. The chip should take the final revision with ECO 1
-(sign-off level ``galium_acq_final_eco1``), which removes the late first
-window of a coast (specification, Coast entry); it has the same outline,
-pins and supply stripes. This manual gives what the chip needs to place, supply,
-clock, constrain and test the block. Figures are of the base revision unless
-a table has a column for the final one, and each names the run that gave it.
+on the die edge. It ships in four revisions that share the outline, the pins
+and the supply stripes, so the chip and the neighbouring blocks are built
+once against the base and take any of them without change. This manual gives
+what the chip needs to place, supply, clock, constrain and test the block.
+Figures are of the base revision unless a table has a column for another one,
+and each names the run that gave it.
+
+Which revision to take
+----------------------
+
+Both revisions with ECO 1 remove the late first window of a coast, the wait
+for a window after a record far ahead of the sample count, and the split
+prediction on a frame-length write (specification, Coast entry). The base
+and the final revision as released keep these faults, which a demodulator
+fault can reach through the ports, so the chip should take a revision with
+ECO 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interpolation
+     - Revision to take
+     - Sign-off level
+     - ``core_clk`` insertion, slow corner, registers mean (max)
+     - Handoff latency
+   * - not yet qualified
+     - base with ECO 1
+     - ``galium_acq_eco1``
+     - 2.453 ns (2.789 ns)
+     - 70 cycles
+   * - qualified
+     - final revision with ECO 1
+     - ``galium_acq_final_eco1``
+     - 2.531 ns (2.881 ns)
+     - 94 cycles
+
+The two differ in their insertion delay by 78 ps at the mean, so the chip's
+clock tree must be balanced to the revision that it takes (Clocks). Neither
+revision with ECO 1 was made in place on its predecessor's routed layout:
+each is laid out in full on the base's floorplan, with the base's outline,
+pins and grid.
 
 Outline and pins
 ----------------
@@ -49,10 +81,11 @@ Pin placement
 ~~~~~~~~~~~~~
 
 The table below gives the centre of every signal pin. It is generated from
-the routed DEF of the base revision by ``make pin-table`` and holds for both
-revisions, because the final revision is laid out in the base's floorplan
-with every pin where the base put it. ``make REVISION=final check-pins``
-compares the final revision's abstract with the base's, pin by pin (name,
+the routed DEF of the base revision by ``make pin-table`` and holds for every
+revision, because every later revision is laid out in the base's floorplan
+with every pin where the base put it. ``make REVISION=final check-pins`` (and
+likewise ``eco1`` and ``base_eco1``) compares that revision's abstract with
+the base's, pin by pin (name,
 direction, use, layer and every shape) and the outline, and fails on any
 difference.
 
@@ -129,42 +162,49 @@ these delays as their clock-tree arcs.
      - Base, macro clock pins (ns)
      - Final, registers min / mean / max (ns)
      - Final with ECO 1, registers min / mean / max (ns)
+     - Base with ECO 1, registers min / mean / max (ns)
    * - ``core_clk``
      - slow
      - 2.290 / 2.420 / 2.730
      - 1.277 to 1.392
      - 2.327 / 2.471 / 2.802 (macros 1.212 to 1.428)
      - 2.371 / 2.531 / 2.881 (macros 1.310 to 1.475)
+     - 2.315 / 2.453 / 2.789 (macros 1.225 to 1.407)
    * - ``core_clk``
      - typical
      - 1.472 / 1.546 / 1.699
      - 0.824 to 0.902
      - 1.480 / 1.583 / 1.842 (macros 0.771 to 0.932)
      - 1.493 / 1.612 / 1.871 (macros 0.828 to 0.952)
+     - 1.489 / 1.577 / 1.792 (macros 0.789 to 0.939)
    * - ``core_clk``
      - fast
      - 1.010 / 1.062 / 1.162
      - 0.571 to 0.627
      - 1.009 / 1.092 / 1.306 (macros 0.534 to 0.657)
      - 1.016 / 1.102 / 1.304 (macros 0.563 to 0.659)
+     - 1.021 / 1.087 / 1.242 (macros 0.550 to 0.672)
    * - ``ring_clk``
      - slow
      - 0.433 / 0.442 / 0.447
      -
      - 0.418 / 0.428 / 0.445
      - 0.604 / 0.610 / 0.623
+     - 0.568 / 0.572 / 0.576
    * - ``ring_clk``
      - typical
      - 0.292 / 0.298 / 0.302
      -
      - 0.281 / 0.289 / 0.302
      - 0.384 / 0.389 / 0.396
+     - 0.364 / 0.372 / 0.376
    * - ``ring_clk``
      - fast
      - 0.213 / 0.220 / 0.225
      -
      - 0.205 / 0.213 / 0.224
      - 0.258 / 0.262 / 0.270
+     - 0.250 / 0.257 / 0.263
 
 The delays were measured by ``make views`` on the routed database, at the
 kit's slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
@@ -176,7 +216,10 @@ in the final revision's layout record; its mean at the slow corner is 51 ps
 later than the base's, so the chip must be balanced to the revision it
 takes. The column of the final revision with ECO 1 comes from ``make
 REVISION=eco1 views`` on its own layout (ECO 1 run record); its mean at the
-slow corner is 60 ps later than the final revision's. Sign-off's mean
+slow corner is 60 ps later than the final revision's. The column of the base
+with ECO 1 comes from ``make REVISION=base_eco1 views`` on its own layout (run
+record of the base with ECO 1); its mean at the slow corner is 33 ps later
+than the base's. Sign-off's mean
 arrival, which counts an ``sg13g2_buf_4`` driving the clock pin, is about
 0.08 ns later for both clocks (2.50 ns for ``core_clk`` and 0.53 ns for
 ``ring_clk`` at the slow corner).
@@ -464,8 +507,9 @@ those at -55 C beside the standard cells at -40 C, as at sign-off.
 Known limitations and open items
 --------------------------------
 
-- The two revisions' abstracts were compared by ``make REVISION=final
-  check-pins``: 309 pins in each, 0 differences.
+- Each later revision's abstract was compared with the base's by ``make
+  REVISION=... check-pins`` (final, eco1 and base_eco1): 309 pins in each,
+  0 differences.
 - Scan capture (``test_mode`` high, ``scan_en`` low) has no constraint set
   of its own. Its data paths are timed in ``func`` at a shorter period and
   the direct action of the reset pins in ``shift``, but capture at the

@@ -24,8 +24,8 @@ interpolation and a later handoff seed, and it was released in release 1.0.
 ECO 1 then changed the final revision's coast entry so that no window is
 armed late, and the final revision with ECO 1 is signed off as
 ``galium_acq_final_eco1``. The base revision with ECO 1 carries the same
-function to the base as a change of the base's routed layout, and it is
-signed off as ``galium_acq_eco1``. Where the final revision is named without
+function to the base, and it is signed off as ``galium_acq_eco1``. Both
+revisions with ECO 1 are laid out in full on the base's floorplan. Where the final revision is named without
 qualification, the text holds for release 1.0 and for ECO 1 alike. The base
 revision without qualification is the base as released, without ECO 1, and
 ECO 1 without a revision holds for both revisions that carry it.
@@ -156,8 +156,8 @@ taken since the entry. In the cycle after the ALU step executes, with the new
 distance in its register, the flag stays set only if the distance less the
 live count is at least *K*.
 
-The base revision with ECO 1 is changed in place on a routed layout, so every
-path that the change adds starts and ends at a register. Its second-term bit
+The base revision with ECO 1 was shaped for a change in place on the base's
+routed layout, so every path that the change adds starts at a register. Its second-term bit
 is taken into a register of its own while the ALU step executes, from the old
 distance plus the latched frame length less the live count, and the flag
 takes that bit in the next cycle. A bit formed from the new distance would

@@ -225,3 +225,39 @@ the macros, as the specification defines it, from ``make utilization``.
      - 0
      - 56.4% / 59.6% / 59.9% routed
      - 10_release_1_1
+   * - base with ECO 1 in place, attempt 1
+     - detailed route, 64 markers
+     - -3.0 (before routing)
+     - not read
+     - not timed
+     - over at global route
+     - 64 markers
+     - not read
+     - 11_base_eco1
+   * - base with ECO 1 in place, attempt 2
+     - detailed route
+     - -2.69 (before routing)
+     - not read
+     - not timed after routing
+     - over at global route
+     - 0 markers
+     - not read
+     - 11_base_eco1
+   * - base with ECO 1 in place, attempt 3
+     - filled, extracted
+     - -2.757
+     - not read
+     - +0.023
+     - 0
+     - 0 markers
+     - not read
+     - 11_base_eco1
+   * - base with ECO 1, laid out on the base's floorplan
+     - GDS, sign-off in parts
+     - +0.122
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 51.3% synthesized, 56.9% routed
+     - 11_base_eco1

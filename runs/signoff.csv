@@ -14,6 +14,21 @@ galium_acq,setup_slack_ns,0.148721
 galium_acq,synth_cells,55930
 galium_acq,timed_endpoints,55062
 galium_acq,wire_length_um,5.14323e+06
+galium_acq_eco1,bench_handoff_cycles,70
+galium_acq_eco1,bench_sample_rate_msps,136.986
+galium_acq_eco1,cell_area_um2,1.29416e+06
+galium_acq_eco1,core_area_um2,3.43067e+06
+galium_acq_eco1,die_area_um2,3.51307e+06
+galium_acq_eco1,excepted_endpoints,8404
+galium_acq_eco1,exceptions,16
+galium_acq_eco1,hold_slack_ns,0.048824
+galium_acq_eco1,max_delays_ns,65.3
+galium_acq_eco1,period_ns,7.3
+galium_acq_eco1,power_mw,41.2944
+galium_acq_eco1,setup_slack_ns,0.122498
+galium_acq_eco1,synth_cells,56356
+galium_acq_eco1,timed_endpoints,55308
+galium_acq_eco1,wire_length_um,5.16919e+06
 galium_acq_final,bench_handoff_cycles,94
 galium_acq_final,bench_sample_rate_msps,136.986
 galium_acq_final,cell_area_um2,1.35697e+06
