@@ -48,7 +48,7 @@ $(PATCHED_SRC)/.applied: FORCE
 $(RTL): $(PATCHED_SRC)/.applied ;
 endif
 
-.PHONY: all model bench ci signoff signoff-revision clean check-placed equiv-placed early $(addprefix signoff-level-,$(LEVELS))
+.PHONY: all model bench ci signoff signoff-revision clean check-placed equiv-placed early
 
 all: model bench
 
@@ -112,6 +112,7 @@ signoff:
 	$(MAKE) REVISION=base gds final-picture views
 	$(MAKE) -j $(words $(LEVELS)) --output-sync=recurse $(addprefix signoff-level-,$(LEVELS))
 
+# the level targets stay out of .PHONY, because make tries no pattern rule for a phony target
 signoff-level-%:
 	$(MAKE) REVISION=$* signoff-revision
 
