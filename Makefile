@@ -48,7 +48,7 @@ $(PATCHED_SRC)/.applied: FORCE
 $(RTL): $(PATCHED_SRC)/.applied ;
 endif
 
-.PHONY: all model bench ci signoff signoff-revision clean check-placed equiv-placed early
+.PHONY: all model bench ci signoff signoff-revision prepare-revision signoff-only clean check-placed equiv-placed early
 
 all: model bench
 
@@ -105,18 +105,33 @@ early: $(BUILD)/3_3_detail_place.def
 # everything from a clean checkout to GDS, the project's own checks and the whole sign-off of each
 # level; SIGNOFF_FLAGS=--release for a release
 # The base's layout and views come first, because the final revisions are laid out on its floorplan
-# and the base with ECO 1 starts from its routed layout and is compared with its LEF. The four levels
-# then run side by side, each with its own build and sign-off folders; the layout keeps THREADS
-# threads, so each level's layout is the one that a run on its own gives.
+# and the base with ECO 1 is compared with its LEF. Each level is then prepared in turn (model,
+# layout, views and the project's own checks), and its whole sign-off starts once it is prepared and
+# the previous level's sign-off has ended: one sign-off at a time, since four side by side ran out of
+# the machine's 48 GB. The next level's preparation runs beside each sign-off; the layout keeps
+# THREADS threads, so each level's layout is the one that a run on its own gives.
 signoff:
 	$(MAKE) REVISION=base gds final-picture views
-	$(MAKE) -j $(words $(LEVELS)) --output-sync=recurse $(addprefix signoff-level-,$(LEVELS))
+	$(MAKE) -j 2 --output-sync=recurse signoff-level-$(lastword $(LEVELS))
 
-# the level targets stay out of .PHONY, because make tries no pattern rule for a phony target
-signoff-level-%:
-	$(MAKE) REVISION=$* signoff-revision
+# prepare-level-LEVEL and signoff-level-LEVEL, each after the same step of the level before
+define level_chain
+.PHONY: prepare-level-$(1) signoff-level-$(1)
+prepare-level-$(1): $(if $(2),prepare-level-$(2))
+	$$(MAKE) REVISION=$(1) prepare-revision
+signoff-level-$(1): prepare-level-$(1) $(if $(2),signoff-level-$(2))
+	$$(MAKE) REVISION=$(1) signoff-only
+endef
+$(eval $(call level_chain,base,))
+$(eval $(call level_chain,final,base))
+$(eval $(call level_chain,eco1,final))
+$(eval $(call level_chain,base_eco1,eco1))
 
-signoff-revision:
+# one level: prepared, then signed off
+signoff-revision: prepare-revision
+	$(MAKE) signoff-only
+
+prepare-revision:
 	$(MAKE) model
 	$(MAKE) gds final-picture views
 	$(MAKE) check-views check-pins
@@ -127,6 +142,8 @@ signoff-revision:
 	$(MAKE) scan-check
 	$(MAKE) latency
 	$(MAKE) utilization
+
+signoff-only:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS)
 
 # what every landing runs: the base's bench with mutants and coverage and its flow through

@@ -135,7 +135,12 @@ through placement on the base's floorplan with the same checks; then the
 bench and model cases of both revisions with ECO 1. `.ci/run` took 16 minutes (936 s) from a clean clone with an empty HOME at the default 8 jobs, while a sign-off ran beside it. `make signoff` rebuilds the four levels
 (base, final, final with ECO 1, base with ECO 1) from a clean checkout to GDS
 and views, runs the project's own checks and the whole sign-off of each. The
-base's layout and views come first; the four levels then run side by side.
+base's layout and views come first. Each level is then prepared in turn
+(layout, views, own checks) and signed off after the level before it, so that
+one sign-off runs at a time beside the next level's preparation: four
+sign-offs side by side ran out of the machine's 48 GB. A release runs it as
+`make signoff SIGNOFF_FLAGS=--release JOBS=7`, which with the layout's 8
+threads keeps 15 cores busy.
 
 Every target takes `REVISION=base` (the default), `REVISION=final`,
 `REVISION=eco1` (the final revision with ECO 1) or `REVISION=base_eco1` (the
