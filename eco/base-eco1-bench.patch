@@ -1,5 +1,5 @@
 diff --git a/tb/galium_acq_tb.sv b/tb/galium_acq_tb.sv
-index 9809151..62ea657 100644
+index 9809151..c56672e 100644
 --- a/tb/galium_acq_tb.sv
 +++ b/tb/galium_acq_tb.sv
 @@ -17,6 +17,7 @@ module galium_acq_tb;
@@ -94,7 +94,41 @@ index 9809151..62ea657 100644
      $display("summary %s: replays full %0d, truncated %0d, partial %0d, cut by reset %0d, forwarded frames %0d",
               test_name, packets_full, packets_truncated, packets_partial, packets_cut, forwarded);
      $display("summary %s: handoff latency %0d..%0d cycles, events track %0d coast %0d lost %0d handoff %0d",
-@@ -2095,9 +2122,45 @@ module galium_acq_tb;
+@@ -1827,6 +1854,25 @@ module galium_acq_tb;
+     rec_queue.push_back({32'($urandom), 32'($urandom), 32'($urandom) & ~32'h1});
+   endtask
+ 
++  // After a core reset that cut a window every lane is idle again, so an energy read of each bin is
++  // answered at once with the samples held; its data is undefined until the next search, so only
++  // the response code is checked.
++  task automatic energy_codes_after_reset(string what);
++    bit got;
++    logic [7:0] code;
++    logic [31:0] data;
++    int unsigned addr;
++    hold_samples();
++    for (int b = 0; b < 8; b++) begin
++      addr = ADDR_ENERGY + 32'(b * 256) + $urandom_range(0, 255);
++      ring_access(1'b0, addr, 32'h0, got, code, data);
++      if (!got) fail($sformatf("%s: no response to an energy read of bin %0d", what, b));
++      else if (code !== 8'(expected_code(addr, 1'b0)))
++        fail($sformatf("%s: energy read of bin %0d answered %h, expected %0d", what, b, code, expected_code(addr, 1'b0)));
++    end
++    samples_on = 1'b1;
++  endtask
++
+   // core reset while the peak result is valid
+   task automatic core_reset_at_peak();
+     int headers;
+@@ -1928,6 +1974,7 @@ module galium_acq_tb;
+     core_release_at = core_cycle + longint'($ceil(160.0 / period_ns));
+     after_core_release_access();
+     while (core_in_reset) @(core_tick);
++    energy_codes_after_reset("core reset in a window");
+     bring_up();
+     core_reset_at_peak();
+ 
+@@ -2095,9 +2142,45 @@ module galium_acq_tb;
      lost_sends_unlocked = 1'b1;
      wait_frame(frame_now() + 2);
      probe_state(400);
@@ -140,7 +174,7 @@ index 9809151..62ea657 100644
    // random mix
  
    task automatic random_settings();
-@@ -2165,6 +2228,260 @@ module galium_acq_tb;
+@@ -2165,6 +2248,264 @@ module galium_acq_tb;
      finish_test();
    endtask
  
@@ -292,6 +326,10 @@ index 9809151..62ea657 100644
 +    wait_sample(n_acc + 300);
 +    entry = n_acc;
 +    queue_record(measurement(frame_now(), 1'b0));
++    // a locked record during the coast's prediction passes is dropped, as in every coast state, and
++    // does not start a track after the lost exit
++    wait_sample(entry + 30);
++    queue_record(measurement(frame_now(), 1'b1));
 +    while (status !== 4'b1000 && n_acc < entry + frame_len_sig) @(core_tick);
 +    if (status !== 4'b1000) fail($sformatf("%s: status %b one frame after the coast entry, not lost in idle", what, status));
 +    cycles(20);
@@ -401,7 +439,7 @@ index 9809151..62ea657 100644
    initial begin
      for (int k = 0; k < 1024; k++) begin
        cos_table[k] = $cos(2.0 * 3.14159265358979 * real'(k) / 1024.0);
-@@ -2174,6 +2491,7 @@ module galium_acq_tb;
+@@ -2174,6 +2515,7 @@ module galium_acq_tb;
      void'($value$plusargs("seed=%d", seed));
      void'($urandom(seed));
      verbose = $test$plusargs("verbose");
@@ -409,7 +447,7 @@ index 9809151..62ea657 100644
      model = new();
      $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, period_ns);
      case (test_name)
-@@ -2185,6 +2503,7 @@ module galium_acq_tb;
+@@ -2185,6 +2527,7 @@ module galium_acq_tb;
        "resets": test_resets();
        "records": test_records();
        "random": test_random();
