@@ -261,3 +261,21 @@ the macros, as the specification defines it, from ``make utilization``.
      - 0
      - 51.3% synthesized, 56.9% routed
      - 11_base_eco1
+   * - release 1.2 from a clean checkout, all four levels
+     - SIGNOFF PASS at each level, with the release bars
+     - +0.149 / +0.056 / +0.197 / +0.122
+     - 0
+     - +0.031 / +0.016 / +0.012 / +0.049
+     - 0
+     - 0
+     - 56.4% / 59.6% / 59.9% / 56.9% routed
+     - 12_release_1_2
+   * - base with ECO 1, second draw of mutants and two new bench checks
+     - sign-off's mutants only, then the whole sign-off with the release bars
+     - +0.122
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - the release's layout
+     - 13_base_eco1_second_draw

@@ -47,7 +47,7 @@ the last column names another run.
 | pins and outline against the base | unchanged | | 0 differences | 0 differences | 0 differences | sign-off `frozen`, `make check-pins` |
 | utilization at synthesis, flip-flops at scan size | about 51% base, 55% final | 51.0% | 53.6% | 53.8% | 51.3% | `make utilization` |
 | utilization routed, without fill | | 56.4% | 59.6% | 59.9% | 56.9% | `make utilization` |
-| band density after placement | below about 70% | 62.9% | 66.4% | 67.3% | 62.7% | `make check-floorplan` |
+| band density after placement | below about 70% | 62.6% | 66.4% | 67.3% | 62.7% | `make check-floorplan`, release 1.2 run |
 | DRC (main rules), LVS, antennas, routing | clean | clean | clean | clean | clean | sign-off |
 | coverage, lines and branches | 90% | 99.09%, 98.84% | 99.26%, 99.02% | 99.27%, 99.03% | 99.11%, 98.86% | sign-off |
 | mutants, all and control | 85%, 70% | 28 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 28 of 30, 16 of 20 | release 1.1 run (`runs/10_release_1_1.rst`) for the first three; the base reads 16 of 20 control in a run where sign-off does not set mutant 108 aside, as in the base with ECO 1's recorded run (`runs/11_base_eco1.rst`) |
@@ -65,8 +65,14 @@ interpolation, and ECO 1 adds about 400 cells to either.
 
 ## Status
 
-Release 1.2 adds the base with ECO 1 (sign-off level `galium_acq_eco1`) to
-the three levels of release 1.1.
+Release 1.2 is commit `4234a4f`, tagged `v1.2`: the base, the final revision,
+the final revision with ECO 1 and the base with ECO 1 (sign-off level
+`galium_acq_eco1`), each `SIGNOFF PASS` in its release run from a clean
+checkout (`runs/12_release_1_2.rst`). It adds the base with ECO 1 to the
+three levels of release 1.1. A later commit adds two checks to the base with
+ECO 1's bench (`runs/13_base_eco1_second_draw.rst`); that level's whole
+sign-off with the release bars on it ended in `SIGNOFF PASS galium_acq_eco1`,
+and its layout is the release's.
 
 The base with ECO 1 could not be made in place on the base's routed
 database: three attempts routed or nearly routed but missed setup by 2.7 to
@@ -89,6 +95,12 @@ Open items:
   count needs the customer's agreement (`runs/01_first_synthesis.rst`).
 - Mutant survivors that change no output at the pins are argued, not proved,
   in `runs/04_bench_and_mutants.rst` and `runs/07_final_signoff.rst`.
+- A second draw of mutants on the base with ECO 1 (`--seed 2`) missed the
+  85% bar with 25 of 30; two new checks in that level's bench raised it to
+  27 of 30 (`runs/13_base_eco1_second_draw.rst`). Of the survivors left,
+  mutant 13 is not understood (a hand copy of the change that it names is
+  caught), 24 needs a search after 2^21 samples, and 31 and 93 are argued.
+  The base's and the final revisions' benches do not carry the new checks.
 - The final bench suspends the RTL's seed timing assertion while it forces a
   late window, because such a window's seed is applied after its sample by
   design.
