@@ -30,7 +30,8 @@ late-window hazard (specification, Coast entry).
 Figures are from the whole sign-off run of each level that wrote its row of
 `runs/signoff.csv` (base and final: `runs/07_final_signoff.rst`; final with
 ECO 1: `runs/09_eco1.rst`; base with ECO 1: `runs/11_base_eco1.rst`) unless
-the last column names another run.
+the last column names another run. The release 1.2 run read every figure
+again at each level (`runs/12_release_1_2.rst`).
 
 | Target | Limit | Base | Final | Final with ECO 1 | Base with ECO 1 | Run |
 |---|---|---|---|---|---|---|
