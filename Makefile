@@ -6,7 +6,8 @@ JOBS ?= 8
 # the base revision; the final one, whose sources are the base's with eco/final-*.patch applied;
 # the final revision with ECO 1, whose sources add eco/eco1-*.patch and which is laid out on the
 # base's floorplan as the final revision is; or the base with ECO 1, whose sources are the base's
-# with eco/base-eco1-*.patch applied and which is changed in place on the base's routed layout
+# with eco/base-eco1-*.patch applied, laid out in full on the base's floorplan (its in-place stage
+# on the base's routed layout, base-eco1-in-place, missed setup and stays for the run record)
 REVISION ?= base
 LEVELS := base final eco1 base_eco1
 ifeq ($(REVISION),base)
