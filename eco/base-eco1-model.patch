@@ -145,7 +145,7 @@ index f2e8b6d..cde0e37 100644
 +      if (!coast_first) predict();
 +      distance = signed24(centre_of(search_shift) - 256 - coast_index);
 +      reached_target = distance >= COAST_LEAD;
-+      live = index_history[2'(cycles - TERM_EARLY_CYCLES - LIVE_COUNT_DELAY)];
++      live = index_history[(cycles - TERM_EARLY_CYCLES - LIVE_COUNT_DELAY) & 3];
 +      if (!coast_first) reached_target = reached_target && signed24(centre_of(search_shift) - 256 - live) >= COAST_MARGIN;
 +      if (!reached_target) begin
 +        coast_test_cycle = cycles + (coast_first ? FIRST_PASS_TEST : PASS_CYCLES);
@@ -174,7 +174,7 @@ index f2e8b6d..cde0e37 100644
 +    // sample_index then counts the samples the predictor has seen
 +    function void cycle();
 +      cycles++;
-+      index_history[2'(cycles)] = sample_index;
++      index_history[cycles & 3] = sample_index;
 +      if (coast_pending && cycles == coast_index_cycle) coast_index = sample_index;
 +      if (coast_pending && cycles == coast_test_cycle) coast_test();
 +      if (lost_pending && cycles == lost_cycle) coast_lost();
