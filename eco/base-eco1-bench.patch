@@ -1,5 +1,5 @@
 diff --git a/tb/galium_acq_tb.sv b/tb/galium_acq_tb.sv
-index 9809151..c56672e 100644
+index 9809151..e015c0e 100644
 --- a/tb/galium_acq_tb.sv
 +++ b/tb/galium_acq_tb.sv
 @@ -17,6 +17,7 @@ module galium_acq_tb;
@@ -10,7 +10,17 @@ index 9809151..c56672e 100644
  
    // one bin is 1/128 turn per sample. An offset of 3.6 bins leaks enough into the neighbour bin to outweigh the header sidelobes.
    localparam logic [31:0] BIN_STEP = 32'h0200_0000;
-@@ -244,6 +245,11 @@ module galium_acq_tb;
+@@ -145,6 +146,9 @@ module galium_acq_tb;
+ 
+   bit samples_on = 1'b0;
+   int gap_percent = 0;
++  // no sample is driven in the core cycles from hold_first to hold_last
++  longint hold_first = -1;
++  longint hold_last = -1;
+   longint n_acc = 0;
+   logic [15:0] sample_hist [HISTORY];
+   longint sample_stamp [HISTORY];
+@@ -244,6 +248,11 @@ module galium_acq_tb;
    int coasts_seen = 0;
    int losts_seen = 0;
    int event_count [8];
@@ -22,7 +32,7 @@ index 9809151..c56672e 100644
  
    // helpers
  
-@@ -540,6 +546,7 @@ module galium_acq_tb;
+@@ -540,6 +549,7 @@ module galium_acq_tb;
        energy_known = 1'b1;
        handoff_cycle = core_cycle;
        handoff_seen = handoff_data;
@@ -30,7 +40,7 @@ index 9809151..c56672e 100644
        if (rx_beats.size() > 0) fail("handoff while the previous replay packet is unfinished");
        if (meas_ready === 1'b1) fail("meas_ready high in the handoff_valid cycle");
        if (model.handoff_q.size() == 0) begin
-@@ -574,7 +581,11 @@ module galium_acq_tb;
+@@ -574,7 +584,11 @@ module galium_acq_tb;
  
      // status against the model
      if (status !== dut_status_last) begin
@@ -43,7 +53,7 @@ index 9809151..c56672e 100644
        if (status[1] && !dut_status_last[1]) begin
          coasts_seen++;
          if (replay_ends.size() > 0) begin
-@@ -603,6 +614,17 @@ module galium_acq_tb;
+@@ -603,6 +617,17 @@ module galium_acq_tb;
      end
    endfunction
  
@@ -61,7 +71,7 @@ index 9809151..c56672e 100644
    function automatic void status_changed(logic [3:0] value);
      longint lag;
      if (change_value.size() > 0 && value == change_value[0]) begin
-@@ -705,6 +727,7 @@ module galium_acq_tb;
+@@ -705,6 +730,7 @@ module galium_acq_tb;
      meas_valid = 1'b1;
      meas_data = rec_queue[0];
      if (meas_ready === 1'b1) begin
@@ -69,15 +79,16 @@ index 9809151..c56672e 100644
        hold_ready_after(rec_queue[0]);
        model.push_record(rec_queue[0]);
        if (verbose) note($sformatf("record %h at sample %0d", rec_queue[0], n_acc));
-@@ -726,6 +749,7 @@ module galium_acq_tb;
+@@ -726,6 +752,8 @@ module galium_acq_tb;
      go = samples_on && !core_in_reset && (core_cycle - core_release_cycle >= 2) && post_gap == 0;
      if (rec_gaps && rec_queue.size() > 0) go = 1'b0;
      if (go && gap_percent > 0 && $urandom_range(0, 99) < gap_percent) go = 1'b0;
++    if (core_cycle >= hold_first && core_cycle <= hold_last) go = 1'b0;
 +    driven_index[core_cycle % 4] = go ? n_acc : -1;
      if (go) begin
        make_sample(value_i, value_q);
        sample_i = value_i;
-@@ -757,6 +781,8 @@ module galium_acq_tb;
+@@ -757,6 +785,8 @@ module galium_acq_tb;
        core_release_at = -1;
        core_release_time = $realtime;
      end
@@ -86,7 +97,7 @@ index 9809151..c56672e 100644
      check_core_outputs();
      drive_replay();
      drive_record();
-@@ -1214,6 +1240,7 @@ module galium_acq_tb;
+@@ -1214,6 +1244,7 @@ module galium_acq_tb;
      verdict_given = 1'b1;
      $display("summary %s: samples %0d, handoffs %0d, windows %0d, coasts %0d, lost %0d, records %0d (+%0d burst)",
               test_name, n_acc, handoffs, windows_seen, coasts_seen, losts_seen, records_taken, burst_taken);
@@ -94,7 +105,7 @@ index 9809151..c56672e 100644
      $display("summary %s: replays full %0d, truncated %0d, partial %0d, cut by reset %0d, forwarded frames %0d",
               test_name, packets_full, packets_truncated, packets_partial, packets_cut, forwarded);
      $display("summary %s: handoff latency %0d..%0d cycles, events track %0d coast %0d lost %0d handoff %0d",
-@@ -1827,6 +1854,25 @@ module galium_acq_tb;
+@@ -1827,6 +1858,25 @@ module galium_acq_tb;
      rec_queue.push_back({32'($urandom), 32'($urandom), 32'($urandom) & ~32'h1});
    endtask
  
@@ -120,7 +131,7 @@ index 9809151..c56672e 100644
    // core reset while the peak result is valid
    task automatic core_reset_at_peak();
      int headers;
-@@ -1928,6 +1974,7 @@ module galium_acq_tb;
+@@ -1928,6 +1978,7 @@ module galium_acq_tb;
      core_release_at = core_cycle + longint'($ceil(160.0 / period_ns));
      after_core_release_access();
      while (core_in_reset) @(core_tick);
@@ -128,7 +139,7 @@ index 9809151..c56672e 100644
      bring_up();
      core_reset_at_peak();
  
-@@ -2095,9 +2142,45 @@ module galium_acq_tb;
+@@ -2095,9 +2146,45 @@ module galium_acq_tb;
      lost_sends_unlocked = 1'b1;
      wait_frame(frame_now() + 2);
      probe_state(400);
@@ -174,7 +185,7 @@ index 9809151..c56672e 100644
    // random mix
  
    task automatic random_settings();
-@@ -2165,6 +2248,264 @@ module galium_acq_tb;
+@@ -2165,6 +2252,285 @@ module galium_acq_tb;
      finish_test();
    endtask
  
@@ -193,6 +204,12 @@ index 9809151..c56672e 100644
 +
 +  // the restored frame's first test comes 29 cycles after the entry, and pass j starts 30 + 8j cycles after it
 +  localparam int PASS_START = 30;
++  // The target test of a pass comes TEST_IN_PASS cycles after the pass starts, and the live count that it reads holds
++  // the samples driven up to LIVE_BEFORE_TEST cycles before it (both measured, with 226 passes: samples held in
++  // cycles 1,833 and 1,834 after the entry lower the count at the test in cycle 1,836, and samples held in 1,834 and
++  // 1,835 do not).
++  localparam int TEST_IN_PASS = 6;
++  localparam int LIVE_BEFORE_TEST = 3;
 +
 +  // a locked record for a frame far behind the samples, extrapolated back from the carrier now
 +  function automatic logic [95:0] measurement_behind(int frames);
@@ -272,9 +289,11 @@ index 9809151..c56672e 100644
 +
 +  // a record for the frame passes predictions before the first-term frame, whose seed point is lead samples past the
 +  // rule; later is the frame the coast must choose after that one
-+  task automatic behind_search(int passes, int later, string what, int lead = BEHIND_LEAD);
++  // hold_at >= 0 drives no sample in two cycles, from hold_at cycles after the coast entry
++  task automatic behind_search(int passes, int later, string what, int lead = BEHIND_LEAD, int hold_at = -1);
 +    longint target;
 +    longint entry;
++    longint pushed_before;
 +    int earlier;
 +    int errors_before;
 +    errors_before = errors;
@@ -285,7 +304,13 @@ index 9809151..c56672e 100644
 +    behind_record(int'(frame_now() + 1 - target + passes));
 +    wait_sample(entry);
 +    earlier = handoffs;
++    pushed_before = record_push_cycle;
 +    queue_record(measurement(frame_now(), 1'b0));
++    if (hold_at >= 0) begin
++      while (record_push_cycle == pushed_before) @(core_tick);
++      hold_first = record_push_cycle + hold_at;
++      hold_last = hold_first + 1;
++    end
 +    $asserton;
 +    first_window(target + later, earlier, what);
 +    late_recover(errors_before);
@@ -423,6 +448,13 @@ index 9809151..c56672e 100644
 +      behind_search(226, 0, "226 frames behind");
 +      behind_search(226, 0, "226 frames behind, 256 ahead", 42);
 +      behind_search(226, 1, "226 frames behind, 255 ahead", 41);
++      // The live count holds samples, not cycles, and trails them by two cycles: with two samples held just before
++      // the count's last one at the last test, a lead of 40 leaves exactly 256 there, and with two held just after
++      // it, a lead of 41 still leaves 255.
++      behind_search(226, 0, "226 frames behind, 256 ahead over two held samples", 40,
++                    PASS_START + 8 * 225 + TEST_IN_PASS - LIVE_BEFORE_TEST - 1);
++      behind_search(226, 1, "226 frames behind, 255 ahead with two samples held after the count", 41,
++                    PASS_START + 8 * 225 + TEST_IN_PASS - LIVE_BEFORE_TEST + 1);
 +      behind_search(246, 1, "246 frames behind");
 +      behind_search(251, 1, "251 frames behind");
 +    end
@@ -439,7 +471,7 @@ index 9809151..c56672e 100644
    initial begin
      for (int k = 0; k < 1024; k++) begin
        cos_table[k] = $cos(2.0 * 3.14159265358979 * real'(k) / 1024.0);
-@@ -2174,6 +2515,7 @@ module galium_acq_tb;
+@@ -2174,6 +2540,7 @@ module galium_acq_tb;
      void'($value$plusargs("seed=%d", seed));
      void'($urandom(seed));
      verbose = $test$plusargs("verbose");
@@ -447,7 +479,7 @@ index 9809151..c56672e 100644
      model = new();
      $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, period_ns);
      case (test_name)
-@@ -2185,6 +2527,7 @@ module galium_acq_tb;
+@@ -2185,6 +2552,7 @@ module galium_acq_tb;
        "resets": test_resets();
        "records": test_records();
        "random": test_random();
