@@ -112,7 +112,7 @@ index f2e8b6d..cde0e37 100644
        int lookback;
        state = ST_COAST;
        post_event(EV_COAST, entry_abs);
-@@ -753,19 +794,65 @@ package acq_model_pkg;
+@@ -753,19 +794,69 @@ package acq_model_pkg;
        if (restore_slot >= 0) restore_snapshot(restore_slot);
  
        latch_search();
@@ -142,10 +142,12 @@ index f2e8b6d..cde0e37 100644
 +      int distance;
 +      int unsigned live;
 +      bit reached_target;
++      logic [1:0] slot;
 +      if (!coast_first) predict();
 +      distance = signed24(centre_of(search_shift) - 256 - coast_index);
 +      reached_target = distance >= COAST_LEAD;
-+      live = index_history[(cycles - TERM_EARLY_CYCLES - LIVE_COUNT_DELAY) & 3];
++      slot = 2'(cycles - TERM_EARLY_CYCLES - LIVE_COUNT_DELAY);
++      live = index_history[slot];
 +      if (!coast_first) reached_target = reached_target && signed24(centre_of(search_shift) - 256 - live) >= COAST_MARGIN;
 +      if (!reached_target) begin
 +        coast_test_cycle = cycles + (coast_first ? FIRST_PASS_TEST : PASS_CYCLES);
@@ -173,8 +175,10 @@ index f2e8b6d..cde0e37 100644
 +    // the bench calls this once per core cycle ahead of the samples and records it drives in that cycle, so
 +    // sample_index then counts the samples the predictor has seen
 +    function void cycle();
++      logic [1:0] slot;
 +      cycles++;
-+      index_history[cycles & 3] = sample_index;
++      slot = 2'(cycles);
++      index_history[slot] = sample_index;
 +      if (coast_pending && cycles == coast_index_cycle) coast_index = sample_index;
 +      if (coast_pending && cycles == coast_test_cycle) coast_test();
 +      if (lost_pending && cycles == lost_cycle) coast_lost();
@@ -183,7 +187,7 @@ index f2e8b6d..cde0e37 100644
      function void start_handoff(int unsigned last_index, int unsigned last_abs);
        int sbin;
        bit [31:0] error_f;
-@@ -805,6 +892,7 @@ package acq_model_pkg;
+@@ -805,6 +896,7 @@ package acq_model_pkg;
        p_f = shrink(p_f, handoff_k_f);
        p_r = shrink(p_r, handoff_k_r);
        p_t = shrink(p_t, handoff_k_t);
@@ -191,7 +195,7 @@ index f2e8b6d..cde0e37 100644
        predict();
        seed_frame(reg_window_shift[15:0]);
        finish_pending = 0;
-@@ -819,6 +907,7 @@ package acq_model_pkg;
+@@ -819,6 +911,7 @@ package acq_model_pkg;
        window_open = 0;
        if (header_index < search_headers - 1) begin
          header_index++;
@@ -199,7 +203,7 @@ index f2e8b6d..cde0e37 100644
          predict();
          seed_frame(search_shift);
          arm_header();
-@@ -837,6 +926,7 @@ package acq_model_pkg;
+@@ -837,6 +930,7 @@ package acq_model_pkg;
        end else begin
          capture_restart();
          latch_search();
@@ -207,7 +211,7 @@ index f2e8b6d..cde0e37 100644
          predict();
          seed_frame(search_shift);
          header_index = 0;
-@@ -895,7 +985,7 @@ package acq_model_pkg;
+@@ -895,7 +989,7 @@ package acq_model_pkg;
            timeout_hold--;
          end else begin
            timeout_count++;
@@ -216,7 +220,7 @@ index f2e8b6d..cde0e37 100644
          end
        end
  
-@@ -924,7 +1014,7 @@ package acq_model_pkg;
+@@ -924,7 +1018,7 @@ package acq_model_pkg;
              predictor_update(record);
              timeout_count = 0;
            end else if (!post_handoff) begin
