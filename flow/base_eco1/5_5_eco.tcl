@@ -839,11 +839,12 @@ proc new_cells {} {
   return $cells
 }
 
+# Only slew, capacitance and fanout are repaired before routing. A setup repair here, on the placement
+# estimate, had downsized 214 of the patch's cells, which the routed wires then found too weak.
 set ::parasitics placement
 source $::env(FLOW_DIR)/tree_timing.tcl
 hold_start 1
 repair_design -slew_margin 10 -cap_margin 15
-repair_timing -setup -setup_margin 0.2 -skip_cell_moves -skip_placing_again -skip_last_gasp -max_passes 50
 hold_start 0
 set new_insts [new_cells]
 set fill_removed [lsort -unique [concat $fill_removed [legalize $new_insts 60]]]
@@ -958,11 +959,49 @@ proc worst_slack {limit} {
   return $slack
 }
 
-# The patch's own paths are repaired on the extracted wires, with every start cell and net held,
-# then the cells that changed are placed and their nets routed again, up to two more rounds.
+# The patch's own paths are sized on the extracted wires, with every start cell and net held: each new
+# cell whose output lies on a failing path takes the next drive strength of its function, once a
+# round. The router's setup repair, run here before, sized nothing on paths 2.5 ns short and dropped
+# the wires of the nets that it looked at. On the stage's extracted wires one such step of sizing
+# took the worst slack from -2.55 to -0.87 ns, and a second step on the same wires lost 0.08 ns, so
+# each step is followed by placement, routing and extraction. Up to three rounds.
+proc stronger {master} {
+  if {[regexp {^(sg13g2_\w+?)_(\d+)$} $master -> function drive]} {
+    foreach size {2 4 8 16} {
+      if {$size > $drive && [[ord::get_db] findMaster ${function}_$size] ne "NULL"} {
+        return ${function}_$size
+      }
+    }
+  }
+  return ""
+}
+
+proc size_patch {} {
+  set changed {}
+  foreach inst [new_cells] {
+    set cell [get_cells [escaped [$inst getName]]]
+    set worst ""
+    foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+      }
+    }
+    if {$worst eq "" || $worst >= 0} {
+      continue
+    }
+    set master [stronger [[$inst getMaster] getName]]
+    if {$master ne ""} {
+      replace_cell $cell [lindex [get_lib_cells $master] 0]
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
 route_round 1
 time_extracted 1
-for {set round 2} {$round <= 3} {incr round} {
+for {set round 2} {$round <= 4} {incr round} {
   set setup [worst_slack -max]
   set hold [worst_slack -min]
   puts "after round [expr {$round - 1}]: setup $setup ns, hold $hold ns"
@@ -970,35 +1009,21 @@ for {set round 2} {$round <= 3} {incr round} {
     break
   }
   global_route -start_incremental
-  set widths [dict create]
-  set wiring [dict create]
-  foreach inst [new_cells] {
-    dict set widths [$inst getName] [[$inst getMaster] getWidth]
-    dict set wiring [$inst getName] [lmap iterm [$inst getITerms] {$iterm getNet}]
-  }
+  set before [lmap inst [new_cells] {$inst getName}]
   hold_start 1
-  repair_design -slew_margin 10 -cap_margin 15
-  repair_timing -setup -setup_margin 0.1 -skip_cell_moves -skip_placing_again -max_passes 100
-  repair_timing -hold -hold_margin 0.02 -skip_cell_moves -skip_placing_again
+  set changed [size_patch]
+  if {$hold < 0.01} {
+    repair_timing -hold -hold_margin 0.02 -skip_cell_moves -skip_placing_again
+    foreach inst [new_cells] {
+      if {[lsearch -exact $before [$inst getName]] < 0} {
+        lappend changed $inst
+      }
+    }
+  }
   hold_start 0
-  set changed {}
-  foreach inst [new_cells] {
-    if {![dict exists $widths [$inst getName]] || [dict get $widths [$inst getName]] != [[$inst getMaster] getWidth]} {
-      lappend changed $inst
-    }
-  }
-  set rewired 0
-  dict for {name nets} $wiring {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [lmap iterm [$inst getITerms] {$iterm getNet}] ne $nets} {
-      incr rewired
-    }
-  }
-  puts "round $round: [llength $changed] cells added or sized by the repair, [expr {$rewired - [llength $changed]}] more rewired"
-
-  # A repair that changed nothing ends the rounds. Pin swaps count as changes, since their nets
-  # must be routed again.
-  if {![llength $changed] && !$rewired} {
+  puts "round $round: [llength $changed] cells of the patch sized or added"
+  if {![llength $changed]} {
+    global_route -end_incremental
     break
   }
   set fill_removed [lsort -unique [concat $fill_removed [legalize $changed 40]]]
