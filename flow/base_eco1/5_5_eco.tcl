@@ -839,12 +839,15 @@ proc new_cells {} {
   return $cells
 }
 
-# Only slew, capacitance and fanout are repaired before routing. A setup repair here, on the placement
-# estimate, had downsized 214 of the patch's cells, which the routed wires then found too weak.
+# The setup repair on the placement estimate downsizes most of the patch's cells (214 of them), which
+# the routed wires then find too weak; the rounds after routing size them up again where paths fail.
+# Left out, the patch's cells at their synthesized sizes crowded the coast group around (1,740,
+# 485) um and left 11 shorts after two router passes.
 set ::parasitics placement
 source $::env(FLOW_DIR)/tree_timing.tcl
 hold_start 1
 repair_design -slew_margin 10 -cap_margin 15
+repair_timing -setup -setup_margin 0.2 -skip_cell_moves -skip_placing_again -skip_last_gasp -max_passes 50
 hold_start 0
 set new_insts [new_cells]
 set fill_removed [lsort -unique [concat $fill_removed [legalize $new_insts 60]]]
