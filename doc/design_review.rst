@@ -241,7 +241,7 @@ The bench runs below are those of the base with ECO 1: the base's bench with
      - The coast entry strobe reached the 24 live-count registers from control's timeout compare through the entry decision, and the sample strobe from the NCO at the west edge, in one cycle. In the final revision's in-place attempt that path missed setup by 0.75 ns.
      - serious
      - ``control.pred_coast_start`` and ``nco.sample_strobe`` register both strobes beside their drivers, and they reach the live count together a cycle late. The sample index is then *E* + *n* + *v* (specification, Coast entry).
-     - the level's sign-off (slack) and ``test=late_window,seed=12``, whose boundary coasts at 256 and 255 samples of lead choose the model's frames; ``engine_behind.txt`` of the model fails on a copy with the count one cycle early or late
+     - the level's sign-off (slack) and ``test=late_window,seed=12``, whose boundary coasts at 256 and 255 samples of lead choose the model's frames, two of them with two samples held just before and just after the count's last sample at the last test; a copy whose sample strobe skips its register, and one whose count takes every cycle, passed all twelve runs before those two coasts and fail them (``runs/14_live_count_checks.rst``); ``engine_behind.txt`` of the model fails on a copy with the count one cycle early or late
    * - P3
      - An incremental route also moves neighbouring wires and clock trunks, while the plan timed unchanged nets on the base's extraction, with 31 ps of hold slack in the base.
      - moderate

@@ -120,7 +120,7 @@ None of these was proved equivalent; each rests on the reasoning given.
      - Why no run sees it
    * - 13
      - ``registers.lane_bin[2]`` inverted
-     - Not settled. A scratch copy with bit 2 of the energy read's lane select inverted, in the acknowledge and the data mux, fails ``test=energy,seed=4`` with 10 failed checks, yet the drawn mutant passes that run. The drawn mutant must therefore act on something other than the select as read, for instance the register's reset value only, after which ``lane_bin`` is always loaded before it is read. That reading was not confirmed.
+     - The drawn mutant inverts the register's output, and its hold path, the next state while no read is loaded, takes that inverted output (sign-off's ``mutants/mutated.v``: ``_2688_ = _2689_ ? _2682_ : {_3300_, _2401_[1:0]}`` with ``_3300_ = _2401_[2] ^ on[13]``). So after a read of bin *b* loads the register, the select reads bin *b* xor 4 in the first cycle, *b* in the second, and so on in turn. A lane answers a read two cycles after the request reaches it when a window holds it (failed) and four cycles after when it reads its memory, both even, so the acknowledge, the fail flag and the data are always taken from lane *b*. The scratch copy of the earlier reading inverted the select without the turn and was caught. Rerun with the simulator of the make targets on ``mutated.v`` with this mutant on, ``test=energy,seed=4`` passed, and the select differed from the stored bit in all 394,075 core cycles. No input changes the lanes' even latency, so no bench can see this mutant; this rests on reading the netlist and the lane, not on a proof.
    * - 24
      - bit 21 of the seed's sample index cleared when the seed is staged
      - A seed whose sample index has bit 21 set is applied at once, about 2\ :sup:`21` samples early. The sample index counts from 0 at each core reset, so this needs a search after 2,097,152 samples (15.3 ms), about 15 s of simulation for one run, against the bench's 40 s for all twelve. A long counter, as sign-off's bars allow for.

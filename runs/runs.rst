@@ -279,3 +279,21 @@ the macros, as the specification defines it, from ``make utilization``.
      - 0
      - the release's layout
      - 13_base_eco1_second_draw
+   * - base with ECO 1, two held-sample coasts in the late-window run
+     - the whole sign-off
+     - +0.122
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 56.9% routed
+     - 14_live_count_checks
+   * - base with ECO 1 in place, attempt 5 (sizing after each route)
+     - in-place stage, four routes, each extracted; not signed off
+     - -0.126
+     - -0.277
+     - +0.022
+     - 0
+     - 0 router markers
+     - not measured
+     - 14_live_count_checks

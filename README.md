@@ -78,7 +78,11 @@ and its layout is the release's.
 The base with ECO 1 could not be made in place on the base's routed
 database: three attempts routed or nearly routed but missed setup by 2.7 to
 3.0 ns on the patch's own paths, and the third pushed clock insertion to
-3.030 ns (`runs/11_base_eco1.rst`). The level is therefore laid out in full
+3.030 ns (`runs/11_base_eco1.rst`). Two later attempts sized the patch's
+cells on the extracted wires after each route: the first left 11 router
+shorts, the second reached setup -0.126 ns and hold +0.022 ns but clock
+insertion 3.087 ns, over the 3.0 ns limit (`runs/14_live_count_checks.rst`).
+The level is therefore laid out in full
 on the base's floorplan, as the final revision with ECO 1 is, with the
 base's pins and outline held by its frozen table. Its whole sign-off with
 `--record` ended in `SIGNOFF PASS galium_acq_eco1`.
@@ -99,8 +103,9 @@ Open items:
 - A second draw of mutants on the base with ECO 1 (`--seed 2`) missed the
   85% bar with 25 of 30; two new checks in that level's bench raised it to
   27 of 30 (`runs/13_base_eco1_second_draw.rst`). Of the survivors left,
-  mutant 13 is not understood (a hand copy of the change that it names is
-  caught), 24 needs a search after 2^21 samples, and 31 and 93 are argued.
+  13 toggles a select bit every cycle and is argued to be unseen because
+  the lanes answer after an even number of cycles, 24 needs a search after
+  2^21 samples, and 31 and 93 are argued; none is proved.
   The base's and the final revisions' benches do not carry the new checks.
 - The final bench suspends the RTL's seed timing assertion while it forces a
   late window, because such a window's seed is applied after its sample by
@@ -121,8 +126,9 @@ Open items:
 - ECO 1's bench weaknesses: the frame-length writes land at a measured
   ring-to-core latency that the bench cannot see at the pins; the E3 second
   coast has 8 samples of margin in the final revision and 32 in the base;
-  the boundary coasts of the base's late-window run have a sample in every
-  cycle; the final bench's 12 runs take about 60 s, over sign-off's 40 s
+  the base's late-window run places its two held-sample boundary coasts by
+  measured cycle offsets from the coast entry (`runs/14_live_count_checks.rst`);
+  the final bench's 12 runs take about 60 s, over sign-off's 40 s
   guideline (the base with ECO 1's take 22 s).
 - Scan capture has no constraint mode of its own, and the SRAMs cannot be
   reached by a chip-level memory BIST (`doc/integration.rst`).
