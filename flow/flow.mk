@@ -107,8 +107,10 @@ ifeq ($(REVISION),base_eco1)
 # ECO 1 as a change of the base's routed and filled database, in a folder of its own. The cells come
 # from the ECO 1 RTL synthesized again: the cones of its new and changed registers, down to the nets
 # that the base's layout already holds. It missed setup on the patch's own paths in three attempts
-# (the run record of the base with ECO 1), so the level is laid out in full on the base's floorplan
-# instead, as the final revision is; this stage stays for that record.
+# (the run record of the base with ECO 1), and with the patch sized after each route it still missed
+# setup by 0.126 ns and clock insertion by 0.087 ns (the record of the live count checks), so the
+# level is laid out in full on the base's floorplan instead, as the final revision is; this stage
+# stays for those records.
 BASE_ECO1_IN_PLACE_DIR = build/galium_acq_eco1_in_place
 ECO_START_DIR = build/galium_acq
 ECO_START = $(ECO_START_DIR)/6_final.odb
