@@ -262,3 +262,9 @@ The picture is attempt 5 from (1,150, 300) to (1,950, 1,000) um, written by
 routed again in cyan, the snapshot pair grey. The coast count's group, where
 attempt 4's shorts lay, is the dense one to the east below the snapshot
 pair.
+
+CI
+--
+
+``.ci/run`` passed from a clean clone of commit ``95b62ea`` with an empty
+HOME, at the default 8 jobs on an otherwise idle machine, in 1,426 s.

@@ -151,7 +151,7 @@ its own checks, the equivalence check of the placed netlist, the early
 sign-off, the four-state reset check and the scan shift check; then the
 final's bench through the sign-off command, its model cases, and its flow
 through placement on the base's floorplan with the same checks; then the
-bench and model cases of both revisions with ECO 1. `.ci/run` took 20 minutes (1,219 s) from a clean clone of commit `1916b96` with an empty HOME at the default 8 jobs, the machine otherwise idle. `make signoff` rebuilds the four levels
+bench and model cases of both revisions with ECO 1. `.ci/run` took 24 minutes (1,426 s) from a clean clone of commit `95b62ea` with an empty HOME at the default 8 jobs, the machine otherwise idle. `make signoff` rebuilds the four levels
 (base, final, final with ECO 1, base with ECO 1) from a clean checkout to GDS
 and views, runs the project's own checks and the whole sign-off of each. The
 base's layout and views come first. Each level is then prepared in turn
