@@ -7,9 +7,11 @@ JOBS ?= 8
 # the final revision with ECO 1, whose sources add eco/eco1-*.patch and which is laid out on the
 # base's floorplan as the final revision is; or the base with ECO 1, whose sources are the base's
 # with eco/base-eco1-*.patch applied, laid out in full on the base's floorplan (its in-place stage
-# on the base's routed layout, base-eco1-in-place, missed setup and stays for the run record)
+# on the base's routed layout, base-eco1-in-place, missed setup and stays for the run record); or
+# the base with ECOs 1 and 2, which adds eco/base-eco2-*.patch (memory test) and spare cells, laid
+# out in full on the base's floorplan
 REVISION ?= base
-LEVELS := base final eco1 base_eco1
+LEVELS := base final eco1 base_eco1 base_eco2
 ifeq ($(REVISION),base)
 BUILD_NAME := galium_acq
 DESIGN_JSON := design.json
@@ -22,8 +24,11 @@ DESIGN_JSON := designs/galium_acq_final_eco1.json
 else ifeq ($(REVISION),base_eco1)
 BUILD_NAME := galium_acq_eco1
 DESIGN_JSON := designs/galium_acq_eco1.json
+else ifeq ($(REVISION),base_eco2)
+BUILD_NAME := galium_acq_eco2
+DESIGN_JSON := designs/galium_acq_eco2.json
 else
-$(error REVISION must be base, final, eco1 or base_eco1)
+$(error REVISION must be base, final, eco1, base_eco1 or base_eco2)
 endif
 BUILD := build/$(BUILD_NAME)
 CONFIG := signoff/$(BUILD_NAME).toml
@@ -34,14 +39,17 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_
 FINAL_SRC := build/galium_acq_final/src
 ECO1_SRC := build/galium_acq_final_eco1/src
 BASE_ECO1_SRC := build/galium_acq_eco1/src
-PATCHED_SRC := $(if $(filter final,$(REVISION)),$(FINAL_SRC),$(if $(filter eco1,$(REVISION)),$(ECO1_SRC),$(if $(filter base_eco1,$(REVISION)),$(BASE_ECO1_SRC))))
-.PHONY: final-src eco1-src base-eco1-src
+BASE_ECO2_SRC := build/galium_acq_eco2/src
+PATCHED_SRC := $(if $(filter final,$(REVISION)),$(FINAL_SRC),$(if $(filter eco1,$(REVISION)),$(ECO1_SRC),$(if $(filter base_eco1,$(REVISION)),$(BASE_ECO1_SRC),$(if $(filter base_eco2,$(REVISION)),$(BASE_ECO2_SRC)))))
+.PHONY: final-src eco1-src base-eco1-src base-eco2-src
 final-src:
 	scripts/apply_eco.sh $(FINAL_SRC) final
 eco1-src:
 	scripts/apply_eco.sh $(ECO1_SRC) eco1
 base-eco1-src:
 	scripts/apply_eco.sh $(BASE_ECO1_SRC) base_eco1
+base-eco2-src:
+	scripts/apply_eco.sh $(BASE_ECO2_SRC) base_eco2
 
 ifneq ($(PATCHED_SRC),)
 $(PATCHED_SRC)/.applied: FORCE
@@ -127,6 +135,7 @@ $(eval $(call level_chain,base,))
 $(eval $(call level_chain,final,base))
 $(eval $(call level_chain,eco1,final))
 $(eval $(call level_chain,base_eco1,eco1))
+$(eval $(call level_chain,base_eco2,base_eco1))
 
 # one level: prepared, then signed off
 signoff-revision: prepare-revision

@@ -48,7 +48,7 @@ timed = flow/timing.tcl $(LAYOUT_SDC)
 BASE_FLOORPLAN = build/galium_acq/2_5_pdn.odb
 BASE_FLOORPLAN_DEF = build/galium_acq/2_5_pdn.def
 
-ifneq ($(filter final eco1 base_eco1,$(REVISION)),)
+ifneq ($(filter final eco1 base_eco1 base_eco2,$(REVISION)),)
 # the final netlist, the final revision with ECO 1 or the base with ECO 1, in the base's outline, rows,
 # macros, pins and grid
 # the router holds one design a session, so the base's database is read in a session of its own and
@@ -96,7 +96,7 @@ $(eval $(call stage,4_3_hold,$(LAYOUT_DIR)/4_2_repair.odb $(tree_timed)))
 $(eval $(call stage,5_1_grt,$(LAYOUT_DIR)/4_3_hold.odb $(tree_timed) flow/global_route.tcl))
 $(eval $(call stage,5_2_antenna,$(LAYOUT_DIR)/5_1_grt.odb $(tree_timed) flow/global_route.tcl))
 $(eval $(call stage,5_3_route,$(LAYOUT_DIR)/5_2_antenna.odb $(tree_timed)))
-ifneq ($(filter final eco1 base_eco1,$(REVISION)),)
+ifneq ($(filter final eco1 base_eco1 base_eco2,$(REVISION)),)
 # the final's fill stage first repairs the clock pin slew of a few leaves on the routed database
 $(eval $(call final_stage,5_4_fill,$(LAYOUT_DIR)/5_3_route.odb $(tree_timed) flow/global_route.tcl))
 else
@@ -206,7 +206,7 @@ ifeq ($(REVISION),base_eco1)
 layout_inputs += $(BASE_ECO1_PATCH_NETLIST) $(wildcard flow/base_eco1/*) $(ECO_START) $(ECO_START_NETLIST) $(ECO_START_SPEF) \
   $(ECO_START_CHAINS) $(BASE_ECO1_IN_PLACE_DIR)/patch_cells.tcl $(BASE_ECO1_IN_PLACE_DIR)/base_clock_arrivals.txt
 endif
-ifneq ($(filter final eco1 base_eco1,$(REVISION)),)
+ifneq ($(filter final eco1 base_eco1 base_eco2,$(REVISION)),)
 layout_inputs += $(wildcard flow/final/*.tcl) scripts/compare_floorplan.py \
   $(BASE_FLOORPLAN) $(BASE_FLOORPLAN_DEF) $(LAYOUT_DIR)/base_floorplan.tcl
 endif

@@ -1,7 +1,8 @@
 #!/bin/bash
 # sources of a later level: the base's rtl, model, tb and tests with the level's patches applied in
 # order, the final revision's (eco/final-*.patch) and then, for ECO 1, eco/eco1-*.patch, or for the
-# base with ECO 1 eco/base-eco1-*.patch alone; files whose content is unchanged keep their dates, so
+# base with ECO 1 eco/base-eco1-*.patch alone, and for the base with ECOs 1 and 2 those and then
+# eco/base-eco2-*.patch; files whose content is unchanged keep their dates, so
 # nothing downstream reruns for them
 set -euo pipefail
 dest=$1
@@ -10,6 +11,7 @@ case $level in
   final) patches=(eco/final-*.patch) ;;
   eco1) patches=(eco/final-*.patch eco/eco1-*.patch) ;;
   base_eco1) patches=(eco/base-eco1-*.patch) ;;
+  base_eco2) patches=(eco/base-eco1-*.patch eco/base-eco2-*.patch) ;;
   *) echo "unknown level $level" >&2; exit 1 ;;
 esac
 work=$(mktemp -d)
