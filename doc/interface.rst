@@ -368,7 +368,7 @@ request and is replaced by a response frame of eight bytes.
    * - 0x00
      - done
    * - 0x01
-     - failed: the core is in reset, or an energy word was read while a search window was open
+     - failed: the core is in reset, or an energy word was read while a search window was open or a memory test was busy
    * - 0x02
      - refused: unknown command, wrong frame length, unmapped address, or a write to a read-only register
 
@@ -472,11 +472,46 @@ timeout follows the register at once in every revision.
      - RO
      -
      - predictor state: phase, frequency, rate, timing
+   * - 0x0020
+     - ``MBIST_CTRL``
+     - RW
+     - 0
+     - 0 run: a rise while the engine is idle starts the memory test (ECO 2); bits 31:1 read zero
+   * - 0x0021
+     - ``MBIST_STATUS``
+     - RO
+     -
+     - 0 busy, 1 done, 2 refused, 3 failed (done with any fail bit set), 29:16 fail bits of the macros in the order below; other bits zero (ECO 2)
    * - 0x1000 to 0x17FF
      - ``ENERGY``
      - RO
      -
      - summed energy of bin = address bits 10:8 at offset = address bits 7:0, as left by the last search
+
+The memory test registers exist only in the base revision with ECOs 1 and
+2. The other revisions refuse both addresses as unmapped. The fail bits of
+``MBIST_STATUS`` follow the macros in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Macro
+   * - 16 to 23
+     - energy memory of bin lane 0 to 7 (E0 to E7)
+   * - 24 to 27
+     - capture bank 0 to 3 (C0 to C3)
+   * - 28
+     - snapshot, low half
+   * - 29
+     - snapshot, high half
+
+While a memory test is busy, a read of ``ENERGY`` answers failed, and after
+the test it reads the test's last pattern (0xAAAAAAAA at even offsets,
+0x55555555 at odd ones) until a search writes the words. Done, refused and
+the fail bits hold until bit 0 of ``MBIST_CTRL`` is written low, and read
+zero while it is low. The fail bits read zero until done is set. A core reset ends a test at once and clears
+``MBIST_CTRL`` and the results, and a ring reset leaves a test going.
 
 Shared resources
 ----------------

@@ -28,7 +28,9 @@ function to the base, and it is signed off as ``galium_acq_eco1``. Both
 revisions with ECO 1 are laid out in full on the base's floorplan. Where the final revision is named without
 qualification, the text holds for release 1.0 and for ECO 1 alike. The base
 revision without qualification is the base as released, without ECO 1, and
-ECO 1 without a revision holds for both revisions that carry it.
+ECO 1 without a revision holds for both revisions that carry it. ECO 2 adds a
+memory test and spare cells to the base revision with ECO 1, which is signed
+off with both as ``galium_acq_eco2`` (Memory test and spare cells).
 
 Operation
 ---------
@@ -699,8 +701,9 @@ Memories
 
 Every memory read is registered at the macro's pins with no logic before the
 register, because the access takes 5.2 to 5.4 ns at the slow corner. The
-BIST inputs are tied off, the bit masks are tied to ones, and ``A_DLY`` and
-``B_DLY`` are tied to 1 as the datasheet requires.
+bit masks are tied to ones, and ``A_DLY`` and ``B_DLY`` are tied to 1 as the
+datasheet requires. The BIST inputs are tied off, except with ECO 2, whose
+memory test drives them.
 
 Clocks, resets and modes
 ------------------------
@@ -831,6 +834,289 @@ The wait for the seed sample is the margin of the schedule: the seed is
 loaded 17 (base) or 19 (final) cycles before its sample leaves the
 derotator, and the RTL's ``seed_on_time`` assertion holds that it is never
 late.
+
+Memory test and spare cells (ECO 2)
+-----------------------------------
+
+ECO 2 adds an at-speed memory test of all 14 macros and a field of spare
+cells to the base revision with ECO 1. The level is signed off as
+``galium_acq_eco2``. It adds no pin. In ``func`` with the memory test idle
+its function is the base revision with ECO 1's, cycle for cycle. The test is
+started and read through the register ring (``MBIST_CTRL`` and
+``MBIST_STATUS`` in the interface document).
+
+Algorithm
+~~~~~~~~~
+
+The controller, ``acq_mbist``, runs March C- over all 14 macros at once, at
+``core_clk`` in ``func``. Every macro has 256 words, so one address sequence
+serves all of them. March C- has six elements, with *a* the word address and
+*D* the background's data:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Order
+     - Operations on each word
+   * - M0
+     - up
+     - write 0
+   * - M1
+     - up
+     - read 0, write 1
+   * - M2
+     - up
+     - read 1, write 0
+   * - M3
+     - down
+     - read 0, write 1
+   * - M4
+     - down
+     - read 1, write 0
+   * - M5
+     - up
+     - read 0
+
+That is 10 operations a word, each in one cycle, the operations on one word
+back to back. The march runs twice, first with the solid background and then
+with the checkerboard. A pattern is driven as two nets, one for the even and
+one for the odd data bits of every macro:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Background
+     - Even bits for data *d*
+     - Odd bits for data *d*
+   * - solid
+     - *d*
+     - *d*
+   * - checkerboard
+     - *d* xor *a*\ [0]
+     - not *d* xor *a*\ [0]
+
+Bit *i* of word *a* in the checkerboard's 0 is therefore (*i* + *a*) mod 2.
+A run makes 2 x 10 x 256 = 5,120 accesses in 5,120 consecutive cycles, and
+the test ends with every word of every macro holding the checkerboard's 0.
+
+Ports
+~~~~~
+
+Every macro is tested through its BIST inputs, so no logic is added on a
+functional memory input. ``*_BIST_CLK`` takes the same clock net as the
+port's ``*_CLK`` inside the memory wrapper, ``*_BIST_BM`` is tied to ones,
+``*_BIST_DIN`` takes the even and odd pattern nets, and ``*_BIST_EN`` is high
+from the run's enable rise to its fall. An energy macro is written through
+port A (``A_BIST_MEN``, ``A_BIST_WEN``) and read through port B
+(``B_BIST_MEN``, ``B_BIST_REN``), the ports that the function uses, and both
+ports take their BIST address from one register set, since only one of them
+is active in a cycle. ``A_BIST_REN`` and ``B_BIST_WEN`` of an energy macro
+are tied low. A capture or snapshot macro uses its one port for both, and
+its ``A_BIST_MEN`` is the OR of the station's write and read registers.
+
+Stations and compare
+~~~~~~~~~~~~~~~~~~~~
+
+Each macro has a station beside its pins: the registers that drive its BIST
+inputs, a compare and a sticky fail bit. The controller's enable, address,
+operation and pattern reach every station through a register at the
+controller and a register at the station, so the macro pins follow the
+controller by two cycles. The compare reads the register that already takes
+the macro's read data (a lane's ``pin_data``, capture's ``bank_read_held``,
+the predictor's ``capture_high`` and ``capture_low``), which also loads on
+every read of the test. The expected pattern travels with the read through
+the station, and a mismatch in any bit sets the macro's fail bit in the
+cycle after the read register loads. The clock gates of the lanes and of the
+predictor's register file are open while a run is busy, so that those read
+registers load.
+
+Sequence
+~~~~~~~~
+
+The datasheets allow no read or write, on either set of inputs, in the cycle
+before and the cycle after ``*_BIST_EN`` changes, and neither the timing
+views nor the models check it. A run is therefore a fixed sequence, timed at
+the macro pins:
+
+#. capture stops, ``ENERGY`` reads fail and the engine holds idle;
+#. one cycle with no access;
+#. ``*_BIST_EN`` rises, with no access;
+#. one cycle with no access;
+#. the march, 5,120 cycles;
+#. one cycle with no access;
+#. ``*_BIST_EN`` falls, with no access;
+#. one cycle with no access;
+#. busy falls, done rises and capture restarts.
+
+With *D* the cycle in which the start is decided, the sequence runs as
+follows at the pins of every macro:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - *D* + 1
+     - busy reads high, capture stops, ``ENERGY`` reads fail; the last functional access can fall here
+   * - *D* + 2
+     - no access
+   * - *D* + 3
+     - ``*_BIST_EN`` rises
+   * - *D* + 4
+     - no access
+   * - *D* + 5 to *D* + 5,124
+     - the march, 5,120 accesses
+   * - *D* + 5,125
+     - no access
+   * - *D* + 5,126
+     - ``*_BIST_EN`` falls
+   * - *D* + 5,127
+     - no access, last cycle of busy
+   * - *D* + 5,128
+     - done reads high, capture restarts, the snapshot count is cleared
+
+A run therefore takes 5,128 cycles (37.4 us) from the start's decision to
+done. The first functional access after it can fall in cycle *D* + 5,130.
+An assertion at each memory wrapper holds the rule in every simulation: in
+the cycle in which ``*_BIST_EN`` changes at the macro, and in the cycles
+before and after it, neither ``*_MEN`` nor ``*_BIST_MEN`` is high. A second
+one holds every functional enable low while ``*_BIST_EN`` is high.
+
+A core reset clears the stations' registers at once, which can drop
+``*_BIST_EN`` next to an access and break the rule. No function therefore
+reads memory contents written before a core reset: after a core reset the
+energy memories read through ``ENERGY`` are undefined until the first
+search, capture starts empty and the snapshot count is zero.
+
+Start rules and the engine during a run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bit 0 of ``MBIST_CTRL`` is a level. A run starts when the bit rises while
+the engine is idle: control in idle, leaving idle in no cycle, and no run
+busy. The start and control's exit from idle are decided in one place, the
+control unit. A locked measurement record taken in idle issues the
+predictor's initialisation and leaves idle in one cycle, so a rise in that
+cycle is refused. A rise while the engine is not idle, or while a run is
+busy, starts no run and sets the refused flag. A repeated write of the same
+value has no second effect, as for every register.
+
+While a run is busy the engine stays idle. Control stays in idle and issues
+no predictor command, measurement records are accepted and dropped, samples
+are counted but not captured, no window is armed and no handoff is sent. A
+ring read of ``ENERGY`` answers failed, and every other register reads and
+writes as usual. Assertions hold that no start is accepted in a cycle in
+which control leaves idle, and that control stays in idle with no predictor
+command for the whole run.
+
+A run ends with the snapshot count at zero, so no restore reads a test
+pattern, and capture starts again empty, so no replay reads one. A replay
+after the run covers only samples captured after the restart. ``ENERGY``
+then reads the test's last pattern: 0xAAAAAAAA at even offsets and
+0x55555555 at odd offsets, in every bin, until a search writes the words.
+
+Done, refused and the fail bits hold until bit 0 is written low or a core
+reset. While bit 0 is low they read zero, and the fail bits read zero until
+done is set. Writing bit 0 low during a run
+does not stop it: the run ends as timed, busy reads high until then, and
+its results read zero. A rise of bit 0 during that run is refused. A core reset ends a run at once and clears its
+results. A ring reset alone leaves a run going and its results readable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - march accesses
+     - 5,120 cycles
+   * - run length, start decision to done
+     - 5,128 cycles (37.4 us at 7.30 ns)
+   * - fail bits
+     - 14, in the order of ``MBIST_STATUS``
+   * - cells
+     - about 1,500 planned: the controller about 400, each station about 80
+
+Faults covered
+~~~~~~~~~~~~~~
+
+March C- finds every stuck-at and transition fault of a cell, every
+unlinked inversion, idempotent and state coupling fault between two cells,
+and every address decoder fault that maps an address to no word, to another
+word, or to two words. The bench's fault run injects such faults into the
+macros' arrays (stuck-at and transition faults on cells, coupling between
+neighbouring words, an address fault) in every macro, and gives
+``FIGURE mbist_detected_pct``: every injected fault must be found in the
+right macro's fail bit, and a fault-free run must pass. Faults that March C-
+does not cover (linked coupling faults, data retention, faults between the
+two ports of an energy macro) are not injected and not claimed.
+
+Power
+~~~~~
+
+A run loads every macro in every cycle, more than the workload does: 14
+macros at about 4 mW each, about 57 mW against the workload's 41 mW. Its
+power and static IR drop are given from a simulation of it, against the
+same limit of 3% (the level's run record).
+
+Spare cells
+~~~~~~~~~~~
+
+The level carries 44 clusters of spare cells for later changes in metal
+only, named ``spare_<cluster>_<cell>_<n>`` and numbered row by row from the
+south-west. They are placed and fixed before global placement. Each cluster
+holds 18 spare cells and the six tie cells that hold their inputs, in four
+rows of 27.84 x 15.12 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per cluster
+     - Connections
+   * - ``sg13g2_sdfrbp_1``
+     - 2
+     - ``CLK`` on ``core_clk``, ``SCE`` on ``scan_en``, ``D`` low, ``RESET_B`` high, ``SCD`` and ``Q`` on a scan chain
+   * - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_2``, ``sg13g2_xor2_1``, ``sg13g2_inv_4``, ``sg13g2_buf_4``
+     - 2 each
+     - inputs low, outputs open
+   * - ``sg13g2_tielo``
+     - 5
+     - the 36 low inputs, at most 8 on each because of the library's fanout limit
+   * - ``sg13g2_tiehi``
+     - 1
+     - the two flip-flop resets
+
+The flip-flops are wired like every other scan flip-flop before stitching,
+so they are stitched into the nearest chain and counted in its length, and a
+later change in metal alters neither the clock tree nor a chain. The gates
+and ties are kept from repair.
+
+The clusters stand on a grid over the band, which spans the core's width of
+2,268.96 um between rows S2 and N2 (y = 345.28 to 1,189.40 um, 844.12 um).
+A pitch of about 200 um gives 11 columns at 206.27 um and 4 rows at
+211.03 um, so 44 points at the centres of the grid's fields. The eight points
+that fall on the snapshot pair move into the snapshot channel, a quarter of
+its height from their own macro (y = 742.34 and 792.34 um), one on either
+side of the channel's routing lane. The lane channels and the gaps of the
+macro rows get none, because they already place near 76% and the stations add
+to them. Each cluster goes to the nearest legal place on four whole rows,
+clear of the grid's via stacks and the macros' keep-outs (the largest move
+is 14.88 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - clusters
+     - 44, 36 in the band and 8 in the snapshot channel
+   * - cells
+     - 1,056: 88 flip-flops, 704 gates, 264 ties
+   * - area
+     - 17,244 um2 (391.91 um2 a cluster), 0.76% of the core outside the macros
+
+The floorplan check holds each lane channel at or below 78% placed for this
+level.
 
 Size
 ----
