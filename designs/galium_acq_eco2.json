@@ -53,6 +53,7 @@
     "top": "galium_acq_tb",
     "files": [
       "build/galium_acq_eco2/src/model/acq_model_pkg.sv",
+      "build/galium_acq_eco2/src/tb/acq_fault_pkg.sv",
       "build/galium_acq_eco2/src/tb/galium_acq_tb.sv"
     ],
     "inc": [],
@@ -68,7 +69,7 @@
       "+test=records +seed=7",
       "+test=random +seed=8",
       "+test=random +seed=9",
-      "+test=random +seed=10",
+      "+test=mbist +seed=10",
       "+test=resets +seed=11",
       "+test=late_window +seed=12"
     ]

@@ -25,14 +25,18 @@ sdc = ["constraints/galium_acq.func.sdc"]
 name = "shift"
 sdc = ["constraints/galium_acq.shift.sdc"]
 
+# own models of the three macros, with the memory test's fault injection and checks of the datasheet's BIST_EN rule
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["build/galium_acq_eco2/src/tb/acq_fault_pkg.sv", "build/galium_acq_eco2/src/tb/acq_sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["build/galium_acq_eco2/src/tb/acq_fault_pkg.sv", "build/galium_acq_eco2/src/tb/acq_sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["build/galium_acq_eco2/src/tb/acq_fault_pkg.sv", "build/galium_acq_eco2/src/tb/acq_sram_models.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }
