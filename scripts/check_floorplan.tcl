@@ -29,6 +29,7 @@ set keep_out 5.0
 set minimum_gap 90.0
 set channel_range {55.0 65.0}
 set band_density_limit 0.70
+set channel_density_limit [expr {[info exists ::env(CHANNEL_DENSITY_LIMIT)] ? $::env(CHANNEL_DENSITY_LIMIT) : ""}]
 set east_end 150.0
 set scan_masters {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}
 set scan_size {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
@@ -384,11 +385,15 @@ if {$placed < [llength $cells]} {
     if {$name eq "band" && $value >= $band_density_limit} {
       fail [format "band density %.1f %% is not below %.0f %%" [expr {100 * $value}] [expr {100 * $band_density_limit}]]
     }
+    if {$name in {"channel N" "channel S"} && $channel_density_limit ne "" && $value > $channel_density_limit} {
+      fail [format "%s density %.1f %% is over %.0f %%" $name [expr {100 * $value}] [expr {100 * $channel_density_limit}]]
+    }
   }
 }
 
 # scan chains, once stitched
-# what drives a net through buffers and inverters: {port NAME INVERSIONS}, {cell INST INVERSIONS} or none
+# what drives a net through buffers, delay cells and inverters: {port NAME INVERSIONS}, {cell INST INVERSIONS} or none
+# Hold repair puts delay cells on the chains and on scan_en, so a routed layout is traced through them too.
 proc source_of {net} {
   set inversions 0
   while {$net ne "NULL"} {
@@ -403,7 +408,7 @@ proc source_of {net} {
     }
     set inst [$driver getInst]
     switch -glob [[$inst getMaster] getName] {
-      sg13g2_buf_* { set net [[$inst findITerm A] getNet] }
+      sg13g2_buf_* - sg13g2_dlygate* { set net [[$inst findITerm A] getNet] }
       sg13g2_inv_* {
         set net [[$inst findITerm A] getNet]
         incr inversions
@@ -431,7 +436,7 @@ proc clock_port {net} {
   }
   return ""
 }
-# scan data pins and scan outputs that a net reaches, through buffers and inverters
+# scan data pins and scan outputs that a net reaches, through buffers, delay cells and inverters
 proc scan_loads {net} {
   set loads {}
   foreach bterm [$net getBTerms] {
@@ -444,7 +449,7 @@ proc scan_loads {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
       lappend loads {*}[scan_loads [[$inst findITerm X] getNet]]
     } elseif {[string match sg13g2_inv_* [[$inst getMaster] getName]]} {
       lappend loads {*}[scan_loads [[$inst findITerm Y] getNet]]
