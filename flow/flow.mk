@@ -12,13 +12,27 @@ MAX_ROUTING_LAYER = Metal5
 # not route
 # With ECO 1's logic added, global routing left two gcell edges over at both mouths of the snapshot
 # channel at 0.70 and again at 0.68; at 0.72 the band holds more of the predictor and none is over
-PLACE_DENSITY = $(if $(filter final,$(REVISION)),0.70,$(if $(filter eco1,$(REVISION)),0.72,0.65))
+# The base with ECOs 1 and 2 spilled the same way at 0.65, with 80.0 % and 79.9 % placed in the lane
+# channels against its limit of 78 %, and 81.7 % with the east strip kept clear; at 0.70 they hold
+# about 74 % and the band about 65 %
+PLACE_DENSITY = $(if $(filter final base_eco2,$(REVISION)),0.70,$(if $(filter eco1,$(REVISION)),0.72,0.65))
 
 # setup slack that repair on routed wires aims for; the ECO level's routed layout read 0.45 ns better
 # in the flow than at sign-off, against about 0.2 ns for the others
 ROUTE_SETUP_MARGIN = $(if $(filter eco1,$(REVISION)),0.55,0.2)
 
-layout_env = ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) NUM_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) FLOW_DIR=flow \
+# gcell edges that global routing may leave with more wires than tracks for the detailed router
+# The base with ECOs 1 and 2 ends global routing with about 4,200 tracks over the adjusted capacity,
+# as the base with ECO 1 does (4,132), but its placements with the east strip kept clear left 7 to 11
+# edges with more wires than tracks at the snapshot channel's west mouth and beside the capture
+# macros, where the base with ECO 1 left none. The detailed router ended them with no violation, and
+# detailed routing still fails on any. A placement with 59 such edges did not converge there.
+GRT_EDGE_ALLOWANCE = $(if $(filter base_eco2,$(REVISION)),20,0)
+
+# soft blockages for global placement, from the level's own floorplan
+PLACE_BLOCKAGES = $(if $(filter base_eco2,$(REVISION)),flow/base_eco2/east_strip.tcl)
+
+layout_env = $(if $(PLACE_BLOCKAGES),PLACE_BLOCKAGES=$(PLACE_BLOCKAGES)) GRT_EDGE_ALLOWANCE=$(GRT_EDGE_ALLOWANCE) ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) NUM_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) FLOW_DIR=flow \
   NETLIST=$(LAYOUT_NETLIST) FUNC_SDC=$(LAYOUT_SDC) RESULTS_DIR=$(LAYOUT_DIR) REPORTS_DIR=$(LAYOUT_DIR)/reports \
   MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) PLACE_DENSITY=$(PLACE_DENSITY)
 
@@ -70,12 +84,20 @@ $(eval $(call stage,2_2_scan_swap,$(LAYOUT_DIR)/2_1_floorplan.odb))
 $(eval $(call final_stage,2_3_macro_place,$(LAYOUT_DIR)/2_2_scan_swap.odb))
 $(eval $(call final_stage,2_4_pin_place,$(LAYOUT_DIR)/2_3_macro_place.odb))
 
+# the base with ECOs 1 and 2 places its spare cells on the grid once it has been compared with the
+# base's, ahead of global placement, so that this level's floorplan database holds them
+spare_cells = $(if $(filter base_eco2,$(REVISION)),flow/base_eco2/spare_cells.tcl)
+
 $(LAYOUT_DIR)/2_5_pdn.odb: $(call stamps,flow/final/2_5_pdn.tcl flow/setup.tcl $(BASE_FLOORPLAN) $(LAYOUT_DIR)/base_floorplan.tcl \
-  $(LAYOUT_DIR)/2_4_pin_place.odb $(BASE_FLOORPLAN_DEF) scripts/compare_floorplan.py)
+  $(LAYOUT_DIR)/2_4_pin_place.odb $(BASE_FLOORPLAN_DEF) scripts/compare_floorplan.py $(spare_cells))
 	@mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
 	$(layout_env) $(PNR) -exit flow/final/2_5_pdn.tcl > $(LAYOUT_DIR)/logs/2_5_pdn.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/logs/2_5_pdn.log; exit 1; }
 	python3 scripts/compare_floorplan.py $(BASE_FLOORPLAN_DEF) $(LAYOUT_DIR)/2_5_pdn.def || { rm -f $@; exit 1; }
+ifeq ($(REVISION),base_eco2)
+	$(layout_env) $(PNR) -exit $(spare_cells) > $(LAYOUT_DIR)/logs/spare_cells.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/spare_cells.log; rm -f $@; exit 1; }
+endif
 else
 $(eval $(call stage,2_1_floorplan,$(LAYOUT_NETLIST)))
 $(eval $(call stage,2_2_scan_swap,$(LAYOUT_DIR)/2_1_floorplan.odb))
@@ -83,7 +105,7 @@ $(eval $(call stage,2_3_macro_place,$(LAYOUT_DIR)/2_2_scan_swap.odb))
 $(eval $(call stage,2_4_pin_place,$(LAYOUT_DIR)/2_3_macro_place.odb))
 $(eval $(call stage,2_5_pdn,$(LAYOUT_DIR)/2_4_pin_place.odb))
 endif
-$(eval $(call stage,3_1_global_place,$(LAYOUT_DIR)/2_5_pdn.odb $(timed)))
+$(eval $(call stage,3_1_global_place,$(LAYOUT_DIR)/2_5_pdn.odb $(timed) $(PLACE_BLOCKAGES)))
 $(eval $(call stage,3_2_scan_stitch,$(LAYOUT_DIR)/3_1_global_place.odb))
 $(eval $(call stage,3_3_detail_place,$(LAYOUT_DIR)/3_2_scan_stitch.odb $(timed)))
 
@@ -210,6 +232,9 @@ ifneq ($(filter final eco1 base_eco1 base_eco2,$(REVISION)),)
 layout_inputs += $(wildcard flow/final/*.tcl) scripts/compare_floorplan.py \
   $(BASE_FLOORPLAN) $(BASE_FLOORPLAN_DEF) $(LAYOUT_DIR)/base_floorplan.tcl
 endif
+ifeq ($(REVISION),base_eco2)
+layout_inputs += $(spare_cells) $(PLACE_BLOCKAGES)
+endif
 $(foreach file,$(sort $(layout_inputs)),$(eval $(call stamp_rule,$(file))))
 
 # the detailed placement's own DEF
@@ -230,6 +255,9 @@ $(LAYOUT_DIR)/reports/3_3_detail_place.png: $(call stamps,flow/picture.tcl $(LAY
 # floorplan and scan targets, on the last placed DEF unless CHECK_DEF names another
 CHECK_DEF ?= $(LAYOUT_DIR)/3_3_detail_place.def
 
+# the base with ECOs 1 and 2 also holds each lane channel to at most 78 % placed
+CHANNEL_DENSITY_LIMIT ?= $(if $(filter base_eco2,$(REVISION)),0.78)
+
 .PHONY: floorplan global-place place place-report place-picture check-floorplan FORCE
 floorplan: $(LAYOUT_DIR)/2_5_pdn.odb
 global-place: $(LAYOUT_DIR)/3_1_global_place.odb
@@ -238,7 +266,7 @@ place-report: $(LAYOUT_DIR)/reports/3_4_timing.rpt
 place-picture: $(LAYOUT_DIR)/reports/3_3_detail_place.png
 check-floorplan: $(CHECK_DEF)
 	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) CHECK_DEF=$(CHECK_DEF) \
-	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+	  $(if $(CHANNEL_DENSITY_LIMIT),CHANNEL_DENSITY_LIMIT=$(CHANNEL_DENSITY_LIMIT)) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 FORCE:
 
 # outline, rows, macros, pins and grid of a DEF against the base's floorplan

@@ -6,7 +6,8 @@ foreach {layer adjustment} $adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# a whole global route, which fails where any gcell edge is left with more wires than tracks
+# a whole global route, which fails where any gcell edge is left with more wires than tracks,
+# beyond the level's allowance
 proc route_globally {congestion_report} {
   with_output_to_variable text {global_route -verbose -congestion_report_file $congestion_report}
   puts $text
@@ -14,7 +15,11 @@ proc route_globally {congestion_report} {
   foreach {match edges} [regexp -all -inline {(\d+) (?:gcell edges )?have more wires than free tracks} $text] {
     incr overflow $edges
   }
-  if {$overflow} {
+  set allowance [expr {[info exists ::env(GRT_EDGE_ALLOWANCE)] ? $::env(GRT_EDGE_ALLOWANCE) : 0}]
+  if {$overflow > $allowance} {
     error "global routing leaves $overflow gcell edges with more wires than tracks, see $congestion_report"
+  }
+  if {$overflow} {
+    puts "global routing leaves $overflow gcell edges with more wires than tracks, within the allowance of $allowance"
   }
 }
