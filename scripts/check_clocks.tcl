@@ -104,7 +104,12 @@ foreach cell [get_cells -hierarchical *] {
       continue
     }
     set around {}
-    set inputs [get_pins -of_objects $cell -filter "direction == input && name =~ ${port}_* && name !~ *CLK* && name !~ *BIST*"]
+    # a test clock pin leads the registers of the test inputs, and shares the read data's
+    if {[string match *BIST* [get_name $pin]]} {
+      set inputs [get_pins -of_objects $cell -filter "direction == input && name =~ ${port}_BIST_* && name !~ *CLK*"]
+    } else {
+      set inputs [get_pins -of_objects $cell -filter "direction == input && name =~ ${port}_* && name !~ *CLK* && name !~ *BIST*"]
+    }
     set outputs [get_pins -of_objects $cell -filter "direction == output && name =~ ${port}_*"]
     if {[llength $inputs]} {
       set around [concat $around [get_fanin -to $inputs -startpoints_only -only_cells]]
