@@ -158,7 +158,7 @@ signoff-only:
 
 # what every landing runs: the base's bench with mutants and coverage and its flow through
 # placement, then the final's bench and its flow through placement on the base's floorplan, then the bench
-# and model cases of the final revision with ECO 1 and of the base with ECO 1
+# and model cases of the final revision with ECO 1, of the base with ECO 1 and of the base with ECOs 1 and 2
 ci:
 	$(SIGNOFF) run signoff/galium_acq.toml --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/ci_galium_acq
 	$(MAKE) model
@@ -185,3 +185,6 @@ ci:
 	$(MAKE) base-eco1-src
 	$(SIGNOFF) run signoff/galium_acq_eco1.toml --only lock,design,bench -j $(JOBS) --out build/signoff/ci_galium_acq_eco1
 	$(MAKE) REVISION=base_eco1 model
+	$(MAKE) base-eco2-src
+	$(SIGNOFF) run signoff/galium_acq_eco2.toml --only lock,design,bench -j $(JOBS) --out build/signoff/ci_galium_acq_eco2
+	$(MAKE) REVISION=base_eco2 model
