@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work started,
 again after a second reading of the plan raised five more cases, a third
-time for the final revision's peak interpolation, and once each for ECO 1 in
-the final revision and in the base. Each
+time for the final revision's peak interpolation, once each for ECO 1 in
+the final revision and in the base, and once for ECO 2. Each
 row gives the failing case, its severity, the fix, and the testbench run or
 layout run that covers it. Bench runs are named by their plusargs.
 
@@ -241,9 +241,48 @@ The bench runs below are those of the base with ECO 1: the base's bench with
      - The coast entry strobe reached the 24 live-count registers from control's timeout compare through the entry decision, and the sample strobe from the NCO at the west edge, in one cycle. In the final revision's in-place attempt that path missed setup by 0.75 ns.
      - serious
      - ``control.pred_coast_start`` and ``nco.sample_strobe`` register both strobes beside their drivers, and they reach the live count together a cycle late. The sample index is then *E* + *n* + *v* (specification, Coast entry).
-     - the level's sign-off (slack) and ``test=late_window,seed=12``, whose boundary coasts at 256 and 255 samples of lead choose the model's frames, two of them with two samples held just before and just after the count's last sample at the last test; a copy whose sample strobe skips its register, and one whose count takes every cycle, passed all twelve runs before those two coasts and fail them (``runs/14_live_count_checks.rst``); ``engine_behind.txt`` of the model fails on a copy with the count one cycle early or late
+     - the level's sign-off (slack) and ``test=late_window,seed=12``, whose boundary coasts at 256 and 255 samples of lead choose the model's frames, two of them with two samples held just before and just after the count's last sample at the last test; a copy whose sample strobe skips its register, and one whose count takes every cycle, passed all twelve runs before those two coasts and fail them (the record of the live count checks); ``engine_behind.txt`` of the model fails on a copy with the count one cycle early or late
    * - P3
      - An incremental route also moves neighbouring wires and clock trunks, while the plan timed unchanged nets on the base's extraction, with 31 ps of hold slack in the base.
      - moderate
      - After each route the in-place stage extracts the whole layout, times it at both corners and compares each clock pin's arrival with the base's. In the third in-place attempt the operand registers arrived up to 0.282 ns late and insertion reached 3.030 ns, so the level is laid out in full on the base's floorplan, where the tree is built anew.
      - the in-place attempts' clock-arrival comparison in the run record of the base with ECO 1, and the level's sign-off (slack, clocks) on the full layout
+
+
+Review of ECO 2
+---------------
+
+The bench runs below are those of the base with ECOs 1 and 2: the base with
+ECO 1's bench with ``eco/base-eco2-bench.patch`` applied, whose tenth run is
+``test=mbist,seed=10``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - With the BIST enable registered at both ends it lags busy by two cycles. Capture restarts while a macro is still in BIST mode and loses a write, and the march's first write and last read sit beside the enable change, so a good die can fail.
+     - serious
+     - A run is a fixed sequence timed at the macro pins, with a cycle without access on each side of each enable change (specification, Memory test and spare cells). An assertion at each wrapper holds the rule, and a second one holds the functional enables low while the BIST enable is high. The specification says that no function reads contents written before a core reset.
+     - the wrapper assertions in every run; the bench's own macro models also fail any access in the cycle before, of or after an enable change, and check the march at each macro's pins; a copy of the RTL with a write in the cycle after the rise fails ``test=mbist,seed=10``; the fault-free run passes on the RTL and on the synthesized netlist
+   * - M2
+     - The stations of E0, E1 and C0 and spare clusters in the lane channels would place them near 84%, where the final's layout runs did not route.
+     - serious
+     - No spare cells in the lane channels; an energy macro's two BIST address inputs share one register set; ``make check-floorplan`` holds each lane channel at or below 78% placed for this level.
+     - ``make REVISION=base_eco2 check-floorplan`` on the placed and routed layout (the level's run record); with the lowered limit of 65% the check fails on channel N
+   * - M3
+     - A start in the cycle in which a locked record takes control out of idle would let the predictor's initialisation set the snapshot count to 1, and a coast could then restore a test pattern during the run.
+     - moderate
+     - Control decides the start and its own exit from idle in one place and refuses a start in that cycle; control stays idle with no predictor command for the whole run. Both are held by assertions.
+     - ``test=mbist,seed=10``: 91 attempts offer a locked record 20 to 110 cycles after the start write, and each must show either a run with the engine idle and the records dropped or a refused start with the engine tracking; both outcomes occur, switching once. Copies of the RTL that accept the start in that cycle, or in any state, fail it with the assertions switched off.
+   * - M4
+     - A spare flip-flop with its clock open stops scan stitching, and one with scan enable and reset tied low loads 0 in every shift cycle and breaks its chain.
+     - moderate
+     - Spare flip-flops are wired like any other scan flip-flop before stitching (clock to ``core_clk``, scan enable to ``scan_en``, reset inactive, data low), stitched into the nearest chain and counted in its length.
+     - ``make REVISION=base_eco2 scan-check`` through every chain of the level (12,101 flip-flops, 88 of them spare) and ``make check-floorplan``, which finds every scan flip-flop on a chain
+

@@ -1095,13 +1095,22 @@ The clusters stand on a grid over the band, which spans the core's width of
 2,268.96 um between rows S2 and N2 (y = 345.28 to 1,189.40 um, 844.12 um).
 A pitch of about 200 um gives 11 columns at 206.27 um and 4 rows at
 211.03 um, so 44 points at the centres of the grid's fields. The eight points
-that fall on the snapshot pair move into the snapshot channel, a quarter of
-its height from their own macro (y = 742.34 and 792.34 um), one on either
-side of the channel's routing lane. The lane channels and the gaps of the
-macro rows get none, because they already place near 76% and the stations add
-to them. Each cluster goes to the nearest legal place on four whole rows,
-clear of the grid's via stacks and the macros' keep-outs (the largest move
-is 14.88 um).
+that fall on the snapshot pair move to the band 20 um beyond the pair's outer
+edges (y = 578.56 and 956.12 um), and the two within 60 um of the pair's
+west end move 60 um further west. The snapshot channel and its mouths carry
+the predictor's wires to the pair: with clusters in them, about 170 of the
+predictor's registers were pushed out of the channel and global routing
+overflowed at both mouths. The lane channels and the gaps of the macro rows
+get none, because they already place near 76% and the stations add to them.
+Each cluster goes to the nearest legal place on four whole rows, clear of the
+grid's via stacks and the macros' keep-outs (the largest move is 14.88 um).
+
+For global placement alone, this level also keeps cells out of the strip
+between the snapshot pair and the east edge (x = 2,179 to 2,279 um, y = 598
+to 936 um) with a soft blockage. Every net between the band's halves east
+of the pair passes there on 100 um of upright tracks, and cells placed in it
+(the predictor's multiplier, the NCO's accumulators) doubled the overflow of
+global routing beside the pair.
 
 .. list-table::
    :header-rows: 1
@@ -1109,7 +1118,7 @@ is 14.88 um).
    * - Item
      - Value
    * - clusters
-     - 44, 36 in the band and 8 in the snapshot channel
+     - 44, all in the band
    * - cells
      - 1,056: 88 flip-flops, 704 gates, 264 ties
    * - area
