@@ -297,3 +297,21 @@ the macros, as the specification defines it, from ``make utilization``.
      - 0 router markers
      - not measured
      - 14_live_count_checks
+   * - base with ECOs 1 and 2, east strip kept clear, committed layout
+     - the whole sign-off; slack fails on 9 hold endpoints at the slow corner
+     - +0.334 (flow)
+     - 0
+     - -0.011 (slow), sign-off
+     - 11, 11 and 13 edges, within the level's allowance of 20
+     - 0
+     - 52.4% synthesized, 58.8% routed
+     - 15_base_eco2
+   * - release 1.3, four earlier levels from a clean checkout
+     - SIGNOFF PASS (release), each
+     - +0.149, +0.056, +0.197, +0.122
+     - 0
+     - +0.031, +0.016, +0.012, +0.049
+     - 0
+     - 0
+     - as in release 1.2
+     - 16_release_1_3

@@ -10,7 +10,7 @@ derotator, sends a handoff record and replays the captured samples to the
 demodulator.
 
 The block is one flat design, `galium_acq`, in IHP SG13G2 at 137 MHz, with
-14 SRAM macros. It ships in four revisions with the same outline, pins and
+14 SRAM macros. It ships in five revisions with the same outline, pins and
 supply grid. The base is the first. The final revision adds three-point
 interpolation of the detected peak over the bins and offsets beside it and
 hands 12-bit fractional corrections to the predictor and the handoff record.
@@ -21,9 +21,12 @@ final revision with ECO 1 (sign-off level `galium_acq_final_eco1`) and the
 base with ECO 1 (`galium_acq_eco1`). The chip takes the base with ECO 1 until
 the interpolation is qualified, and then the final revision with ECO 1
 (`doc/integration.rst`). The base and the final revision as released keep the
-late-window hazard (specification, Coast entry).
+late-window hazard (specification, Coast entry). ECO 2 adds an at-speed
+memory test of all 14 macros, started and read through the register ring,
+and 44 clusters of spare cells to the base with ECO 1 (`galium_acq_eco2`,
+`REVISION=base_eco2`), with no new pin.
 
-![Routed layout of the base with ECO 1](doc/images/galium_acq_eco1_routed.png)
+![Routed layout of the base with ECOs 1 and 2](doc/images/galium_acq_eco2_routed.png)
 
 ## Targets and results
 
@@ -53,6 +56,26 @@ again at each level (`runs/12_release_1_2.rst`).
 | coverage, lines and branches | 90% | 99.09%, 98.84% | 99.26%, 99.02% | 99.27%, 99.03% | 99.11%, 98.86% | sign-off |
 | mutants, all and control | 85%, 70% | 28 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 28 of 30, 16 of 20 | release 1.1 run (`runs/10_release_1_1.rst`) for the first three; the base reads 16 of 20 control in a run where sign-off does not set mutant 108 aside, as in the base with ECO 1's recorded run (`runs/11_base_eco1.rst`) |
 
+The base with ECOs 1 and 2 (`galium_acq_eco2`), from its whole sign-off
+(`runs/15_base_eco2.rst`), which ends in `SIGNOFF FAIL` on hold at the slow
+corner alone:
+
+| Target | Limit | Base with ECOs 1 and 2 | Run |
+|---|---|---|---|
+| setup slack, slow corner, both modes | >= 0 | +0.118 ns | sign-off |
+| hold slack, fast and typical corners | >= 0 | +0.017 ns, +0.032 ns | sign-off |
+| hold slack, slow corner | >= 0 | -0.011 ns, 9 endpoints of lane 1, open | sign-off |
+| memory test faults found | 100% | 100% (98 of 98) | bench `test=mbist,seed=10` |
+| throughput, handoff latency | 136.9 samples per us, 112 cycles | 136.99, 70 | bench `test=workload,seed=1` |
+| clock insertion delay, slow corner | at most 3.0 ns | 2.850 ns | `make check-clocks` |
+| macro clock lead, functional clock pins | at least 0.7 ns | 1.004 ns | `make check-clocks` |
+| macro clock lead, BIST clock pins | at least 0.7 ns | -0.062 ns, open | `make check-clocks` |
+| lane channels placed, limit of this level | at most 78% | 73.9%, 73.1% (77.4%, 77.8% routed) | `make check-floorplan` |
+| static IR drop, power at the workload | 3% | 0.111%, 44.5 mW | sign-off |
+| coverage, mutants | 90%; 85%, 70% | 99.23%, 99.03%; 28 of 30, 17 of 20 | sign-off |
+| pins and outline against the base | unchanged | 0 differences | sign-off `frozen`, `make check-pins` |
+| synthesized cells | 64,000 limit | 57,357 | sign-off |
+
 | Size | Base | Final | Final with ECO 1 | Base with ECO 1 |
 |---|---|---|---|---|
 | requirements' estimate | 30,500 cells | 33,000 cells | 33,000 cells | 30,500 cells |
@@ -65,6 +88,15 @@ estimate's budget (`runs/01_first_synthesis.rst`). The final's adds the
 interpolation, and ECO 1 adds about 400 cells to either.
 
 ## Status
+
+Release 1.3, tagged `v1.3`, adds the base with ECOs 1 and 2. The four
+earlier levels ended in `SIGNOFF PASS` with the release bars from a clean
+checkout beside the locked limits (`runs/16_release_1_3.rst`). The new level
+is not signed off: its whole sign-off ends in `SIGNOFF FAIL` on 9 hold
+endpoints at the slow corner (-0.011 ns), and its BIST clock pins miss the
+0.7 ns macro lead of `make check-clocks`; both stand in `signoff/pending`.
+Its global routing leaves 11 to 13 gcell edges over, within an allowance of
+20 that only this level has, and detailed routing ends clean.
 
 Release 1.2 is commit `4234a4f`, tagged `v1.2`: the base, the final revision,
 the final revision with ECO 1 and the base with ECO 1 (sign-off level
@@ -96,6 +128,14 @@ The kit's DRC runs with its main rules only, as a release of this size runs
 it, and density was not checked.
 
 Open items:
+- Base with ECOs 1 and 2: hold at the slow corner (9 endpoints of lane 1,
+  -0.011 ns) needs a hold ECO on the routed database; the BIST clock pins
+  lead their station registers by -0.062 to 0.174 ns against 0.7 ns; `make
+  check-views` fails on the same slow-corner hold; the memory test run's own
+  power and IR drop were not computed; mutant 28 (one bit of a station's
+  compare) survives because the fault campaign puts one fault on one bit of
+  each macro; spare cells stand in the band only, none in the snapshot
+  channel (specification, Memory test and spare cells).
 - The cell count is about 83% above the requirements' estimate, and the bin
   count needs the customer's agreement (`runs/01_first_synthesis.rst`).
 - Mutant survivors that change no output at the pins are argued, not proved,
@@ -151,8 +191,12 @@ its own checks, the equivalence check of the placed netlist, the early
 sign-off, the four-state reset check and the scan shift check; then the
 final's bench through the sign-off command, its model cases, and its flow
 through placement on the base's floorplan with the same checks; then the
-bench and model cases of both revisions with ECO 1. `.ci/run` took 24 minutes (1,426 s) from a clean clone of commit `95b62ea` with an empty HOME at the default 8 jobs, the machine otherwise idle. `make signoff` rebuilds the four levels
-(base, final, final with ECO 1, base with ECO 1) from a clean checkout to GDS
+bench and model cases of both revisions with ECO 1 and of the base with ECOs 1
+and 2. `.ci/run` passed in 27 minutes (1,647 s) from a clean clone of commit
+`3469984` with an empty HOME at the default 8 jobs, beside two whole
+sign-offs on the same machine; at `95b62ea`, before ECO 2, it took 1,426 s
+with the machine otherwise idle. `make signoff` rebuilds the five levels
+(base, final, final with ECO 1, base with ECO 1, base with ECOs 1 and 2) from a clean checkout to GDS
 and views, runs the project's own checks and the whole sign-off of each. The
 base's layout and views come first. Each level is then prepared in turn
 (layout, views, own checks) and signed off after the level before it, so that
@@ -162,8 +206,8 @@ sign-offs side by side ran out of the machine's 48 GB. A release runs it as
 threads keeps 15 cores busy.
 
 Every target takes `REVISION=base` (the default), `REVISION=final`,
-`REVISION=eco1` (the final revision with ECO 1) or `REVISION=base_eco1` (the
-base with ECO 1).
+`REVISION=eco1` (the final revision with ECO 1), `REVISION=base_eco1` (the
+base with ECO 1) or `REVISION=base_eco2` (the base with ECOs 1 and 2).
 
 | Target | What it does |
 |---|---|
@@ -182,7 +226,7 @@ base with ECO 1).
 | `make latency` | handoff latency by step |
 | `make utilization` | utilization at synthesis and after routing |
 | `make worst-paths` | five worst setup and hold paths of the routed layout |
-| `make signoff` | full rebuild and sign-off of all four levels |
+| `make signoff` | full rebuild and sign-off of all five levels |
 | `make REVISION=eco1 eco1-in-place` | the in-place ECO 1 attempt on the final revision's routed database, for its record |
 | `make REVISION=base_eco1 base-eco1-in-place` | the in-place ECO 1 attempt on the base's routed database, for its record |
 
