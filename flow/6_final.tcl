@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/setup.tcl
-read_db $::env(RESULTS_DIR)/5_4_fill.odb
+# the filled database, or the last ECO stage's where FINAL_START names it
+read_db [expr {[info exists ::env(FINAL_START)] ? $::env(FINAL_START) : "$::env(RESULTS_DIR)/5_4_fill.odb"}]
 
 # sign-off reads the database as written here, before extraction drops the router's patches
 write_db $::env(RESULTS_DIR)/6_final.odb

@@ -125,6 +125,50 @@ else
 $(eval $(call stage,5_4_fill,$(LAYOUT_DIR)/5_3_route.odb))
 endif
 
+ifeq ($(REVISION),base_eco2)
+# Two ECO stages on the routed and filled database of the base with ECOs 1 and 2. The first moves
+# each macro's BIST clock pin onto the leaf of its functional clock pin, so that the BIST pins get
+# the macro lead of the tree too. The second pads hold on the parasitics that sign-off extracts,
+# which the views' extraction gives, and the result is timed on its own extraction again: the rule
+# fails if any endpoint is left under 0 at either corner.
+ECO_SPEF_DIR = $(LAYOUT_DIR)/eco_parasitics
+HOLD_ECO_MARGIN = 0.015
+eco_spef = $(ECO_SPEF_DIR)/$(1)/galium_acq_slow.spef $(ECO_SPEF_DIR)/$(1)/galium_acq_fast.spef
+final_start = $(LAYOUT_DIR)/5_6_hold_eco.odb
+
+$(LAYOUT_DIR)/5_5_clock_eco.odb: $(call stamps,flow/base_eco2/5_5_clock_eco.tcl flow/setup.tcl flow/global_route.tcl \
+  $(LAYOUT_DIR)/5_4_fill.odb)
+	$(layout_env) $(PNR) -exit flow/base_eco2/5_5_clock_eco.tcl > $(LAYOUT_DIR)/logs/5_5_clock_eco.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/5_5_clock_eco.log; exit 1; }
+$(LAYOUT_DIR)/5_5_clock_eco.def: $(LAYOUT_DIR)/5_5_clock_eco.odb
+
+# the views' extraction of a stage's DEF, in a folder of its own
+define eco_parasitics
+$(call eco_spef,$(1)) &: $(call stamps,$(LAYOUT_DIR)/$(1).def flow/views_spef.tcl flow/wire_rc.tcl)
+	@mkdir -p $(ECO_SPEF_DIR)/$(1)
+	$$(views_env) VIEWS_DIR=$(ECO_SPEF_DIR)/$(1) SPEF_DEF=$(LAYOUT_DIR)/$(1).def EXTRACTION_RULES=$$(EXTRACTION_RULES) \
+	  CAPACITANCE_SCALES="$$(CAPACITANCE_SCALES)" $(OPENROAD) -exit -no_init flow/views_spef.tcl \
+	  > $(LAYOUT_DIR)/logs/eco_spef_$(1).log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/eco_spef_$(1).log; exit 1; }
+endef
+$(eval $(call eco_parasitics,5_5_clock_eco))
+$(eval $(call eco_parasitics,5_6_hold_eco))
+
+$(LAYOUT_DIR)/5_6_hold_eco.odb: $(call stamps,flow/base_eco2/5_6_hold_eco.tcl flow/setup.tcl flow/global_route.tcl $(tree_timed) \
+  $(LAYOUT_DIR)/5_5_clock_eco.odb $(call eco_spef,5_5_clock_eco))
+	$(layout_env) ECO_SPEF_DIR=$(ECO_SPEF_DIR)/5_5_clock_eco HOLD_ECO_MARGIN=$(HOLD_ECO_MARGIN) \
+	  $(PNR) -exit flow/base_eco2/5_6_hold_eco.tcl > $(LAYOUT_DIR)/logs/5_6_hold_eco.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/5_6_hold_eco.log; exit 1; }
+$(LAYOUT_DIR)/5_6_hold_eco.def: $(LAYOUT_DIR)/5_6_hold_eco.odb
+
+# the padded layout timed on its own extraction
+$(LAYOUT_DIR)/reports/5_6_hold.rpt: $(call stamps,flow/base_eco2/hold_report.tcl $(LAYOUT_DIR)/5_6_hold_eco.odb \
+  $(call eco_spef,5_6_hold_eco))
+	$(layout_env) HOLD_DB=$(LAYOUT_DIR)/5_6_hold_eco.odb ECO_SPEF_DIR=$(ECO_SPEF_DIR)/5_6_hold_eco HOLD_REPORT_LIMIT=0 \
+	  HOLD_REPORT=$@.new $(PNR) -exit flow/base_eco2/hold_report.tcl > $(LAYOUT_DIR)/logs/5_6_hold_report.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/5_6_hold_report.log; exit 1; }
+	mv $@.new $@
+endif
+
 ifeq ($(REVISION),base_eco1)
 # ECO 1 as a change of the base's routed and filled database, in a folder of its own. The cells come
 # from the ECO 1 RTL synthesized again: the cones of its new and changed registers, down to the nets
@@ -233,7 +277,8 @@ layout_inputs += $(wildcard flow/final/*.tcl) scripts/compare_floorplan.py \
   $(BASE_FLOORPLAN) $(BASE_FLOORPLAN_DEF) $(LAYOUT_DIR)/base_floorplan.tcl
 endif
 ifeq ($(REVISION),base_eco2)
-layout_inputs += $(spare_cells) $(PLACE_BLOCKAGES)
+layout_inputs += $(spare_cells) $(PLACE_BLOCKAGES) $(wildcard flow/base_eco2/*.tcl) flow/views_spef.tcl flow/wire_rc.tcl \
+  $(foreach stage,5_5_clock_eco 5_6_hold_eco,$(LAYOUT_DIR)/$(stage).odb $(LAYOUT_DIR)/$(stage).def $(call eco_spef,$(stage)))
 endif
 $(foreach file,$(sort $(layout_inputs)),$(eval $(call stamp_rule,$(file))))
 
@@ -274,9 +319,10 @@ FORCE:
 compare-floorplan: $(CHECK_DEF)
 	python3 scripts/compare_floorplan.py $(BASE_FLOORPLAN_DEF) $(CHECK_DEF)
 
-# final database, DEF, netlist, constraints and parasitics
-$(LAYOUT_DIR)/6_final.odb: $(call stamps,flow/6_final.tcl flow/setup.tcl $(tree_timed) $(LAYOUT_DIR)/5_4_fill.odb)
-	$(layout_env) $(PNR) -exit flow/6_final.tcl > $(LAYOUT_DIR)/logs/6_final.log 2>&1 \
+# final database, DEF, netlist, constraints and parasitics, from the fill stage or the last ECO stage
+$(LAYOUT_DIR)/6_final.odb: $(call stamps,flow/6_final.tcl flow/setup.tcl $(tree_timed) $(or $(final_start),$(LAYOUT_DIR)/5_4_fill.odb)) \
+  $(if $(final_start),$(LAYOUT_DIR)/reports/5_6_hold.rpt)
+	$(layout_env) $(if $(final_start),FINAL_START=$(final_start)) $(PNR) -exit flow/6_final.tcl > $(LAYOUT_DIR)/logs/6_final.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/logs/6_final.log; exit 1; }
 $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.sdc $(LAYOUT_DIR)/6_final.spef: $(LAYOUT_DIR)/6_final.odb
 

@@ -6,7 +6,8 @@ read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 foreach master {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
   read_lef $::env(SRAM_DIR)/lef/$master.lef
 }
-read_def $::env(RESULTS_DIR)/6_final.def
+# the final DEF, or another routed DEF of the same layout that SPEF_DEF names
+read_def [expr {[info exists ::env(SPEF_DEF)] ? $::env(SPEF_DEF) : "$::env(RESULTS_DIR)/6_final.def"}]
 source $::env(FLOW_DIR)/wire_rc.tcl
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
