@@ -1053,10 +1053,13 @@ two ports of an energy macro) are not injected and not claimed.
 Power
 ~~~~~
 
-A run loads every macro in every cycle, more than the workload does: 14
-macros at about 4 mW each, about 57 mW against the workload's 41 mW. Its
-power and static IR drop are given from a simulation of it, against the
-same limit of 3% (the level's run record).
+A run loads every macro in every cycle and holds the lanes' clock gates
+open, so it draws far more than the workload. Its power and static IR drop
+are taken by sign-off from a simulation of one fault-free run (bench test
+``mbist_power``), against the same limit of 3%. At the typical corner the
+run draws 124.4 mW, 46.4 mW of it in the macros, against the workload's
+44.5 mW, and the static drop is 0.134% on VDD and 0.116% on VSS (run record
+of the ECOs on the routed base with ECOs 1 and 2).
 
 Spare cells
 ~~~~~~~~~~~

@@ -582,7 +582,7 @@ diff -ruN a/tb/acq_sram_models.sv b/tb/acq_sram_models.sv
 +`endif
 diff -ruN a/tb/galium_acq_tb.sv b/tb/galium_acq_tb.sv
 --- a/tb/galium_acq_tb.sv	2026-12-24 16:49:39.422839481 +0000
-+++ b/tb/galium_acq_tb.sv	2026-12-24 16:49:39.427848680 +0000
++++ b/tb/galium_acq_tb.sv	2026-12-24 21:37:18.100178654 +0000
 @@ -253,6 +253,11 @@
    int arms_checked = 0;
    longint record_push_cycle = -1;
@@ -670,7 +670,7 @@ diff -ruN a/tb/galium_acq_tb.sv b/tb/galium_acq_tb.sv
      foreach (unmapped[k]) reg_check(unmapped[k]);
      foreach (unmapped[k]) reg_write(unmapped[k], $urandom);
      foreach (readonly[k]) reg_write(readonly[k], $urandom);
-@@ -2531,6 +2550,420 @@
+@@ -2531,6 +2550,441 @@
      finish_test();
    endtask
  
@@ -1088,14 +1088,36 @@ diff -ruN a/tb/galium_acq_tb.sv b/tb/galium_acq_tb.sv
 +    finish_test();
 +  endtask
 +
++  // one fault-free run for the power check, framed by its start write and the read that sees done
++  task automatic test_mbist_power();
++    logic [31:0] value;
++    watchdog_us = 300.0;
++    power_up();
++    mbist_macros_named();
++    reg_check(ADDR_MBIST_STATUS);
++    acq_fault_pkg::clear_faults();
++
++    $display("FIGURE mbist_run_start_ns %0d", $time);
++    mbist_start(0, "power run");
++    mbist_wait_done("power run", value);
++    $display("FIGURE mbist_run_end_ns %0d", $time);
++    note($sformatf("power run: done seen %0d cycles after the start write", core_cycle - mbist_start_cycle));
++
++    if (value[31:1] !== 31'h0000_0001) fail($sformatf("power run: MBIST_STATUS %h, not done alone", value));
++    mbist_write(1'b0);
++    mbist_check("power run, cleared");
++    finish_test();
++  endtask
++
    initial begin
      for (int k = 0; k < 1024; k++) begin
        cos_table[k] = $cos(2.0 * 3.14159265358979 * real'(k) / 1024.0);
-@@ -2553,6 +2986,7 @@
+@@ -2553,6 +3007,8 @@
        "records": test_records();
        "random": test_random();
        "late_window": test_late_window();
 +      "mbist": test_mbist();
++      "mbist_power": test_mbist_power();
        default: begin
          verdict_given = 1'b1;
          $display("BENCH FAIL: unknown test %s", test_name);
