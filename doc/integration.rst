@@ -2,7 +2,7 @@ Galium-ACQ integration
 ======================
 
 Galium-ACQ is delivered as a hard block with its own supply grid and its pins
-on the die edge. It ships in four revisions that share the outline, the pins
+on the die edge. It ships in five revisions that share the outline, the pins
 and the supply stripes, so the chip and the neighbouring blocks are built
 once against the base and take any of them without change. This manual gives
 what the chip needs to place, supply, clock, constrain and test the block.
@@ -19,30 +19,52 @@ and the final revision as released keep these faults, which a demodulator
 fault can reach through the ports, so the chip should take a revision with
 ECO 1.
 
+The base with ECOs 1 and 2 adds to the base with ECO 1 a memory test of all
+14 SRAM macros, run through the register ring, and 44 clusters of spare cells
+for a later change in metal only (specification, Memory test and spare
+cells). It has the same outline, pins and grid, and no new pin. With
+the memory test idle it behaves as the base with ECO 1, cycle for cycle.
+Until the interpolation is qualified the chip takes the base with ECOs 1 and
+2 in place of the base with ECO 1. The final revision with ECO 1 has neither
+the memory test nor the spare cells, so ECO 2 must first be carried to it as
+a sign-off level of its own before the chip can take it. That level has not
+been made, so the figures of the final revision with ECO 1 below are those
+of the level without ECO 2.
+
 .. list-table::
    :header-rows: 1
 
-   * - Interpolation
-     - Revision to take
+   * - Revision
      - Sign-off level
+     - Interpolation
+     - Memory test and spare cells
      - ``core_clk`` insertion, slow corner, registers mean (max)
      - Handoff latency
-   * - not yet qualified
-     - base with ECO 1
+   * - base with ECOs 1 and 2
+     - ``galium_acq_eco2``
+     - no
+     - yes
+     - 2.254 ns (2.768 ns)
+     - 70 cycles
+   * - base with ECO 1
      - ``galium_acq_eco1``
+     - no
+     - no
      - 2.453 ns (2.789 ns)
      - 70 cycles
-   * - qualified
-     - final revision with ECO 1
+   * - final revision with ECO 1
      - ``galium_acq_final_eco1``
+     - yes
+     - no
      - 2.531 ns (2.881 ns)
      - 94 cycles
 
-The two differ in their insertion delay by 78 ps at the mean, so the chip's
-clock tree must be balanced to the revision that it takes (Clocks). Neither
-revision with ECO 1 was made in place on its predecessor's routed layout:
-each is laid out in full on the base's floorplan, with the base's outline,
-pins and grid.
+The insertion delays come from each level's views (Clocks). The base with
+ECOs 1 and 2 reaches its registers 199 ps earlier at the mean than the base
+with ECO 1, and the final revision with ECO 1 78 ps later, so the chip's
+clock tree must be balanced to the revision that it takes. No revision after
+the base was made in place on its predecessor's routed layout. Each is laid
+out in full on the base's floorplan, with the base's outline, pins and grid.
 
 Outline and pins
 ----------------
@@ -84,12 +106,70 @@ The table below gives the centre of every signal pin. It is generated from
 the routed DEF of the base revision by ``make pin-table`` and holds for every
 revision, because every later revision is laid out in the base's floorplan
 with every pin where the base put it. ``make REVISION=final check-pins`` (and
-likewise ``eco1`` and ``base_eco1``) compares that revision's abstract with
-the base's, pin by pin (name,
-direction, use, layer and every shape) and the outline, and fails on any
-difference.
+likewise ``eco1``, ``base_eco1`` and ``base_eco2``) compares that revision's
+abstract with the base's, pin by pin (name, direction, use, layer and every
+shape) and the outline, and fails on any difference.
 
 .. include:: pins.rst
+
+Spare cells
+~~~~~~~~~~~
+
+The base with ECOs 1 and 2 carries 1,056 spare cells in 44 clusters for a
+later change in metal only, and the other revisions have none. Each cluster
+holds 18 spare cells and the six tie cells that hold their inputs, in four
+rows of 27.84 x 15.12 um (391.91 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per cluster
+     - Connections
+   * - ``sg13g2_sdfrbp_1``
+     - 2
+     - ``CLK`` on ``core_clk``, ``SCE`` on ``scan_en``, ``D`` low, ``RESET_B`` high, ``SCD`` and ``Q`` on a scan chain
+   * - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_2``, ``sg13g2_xor2_1``, ``sg13g2_inv_4``, ``sg13g2_buf_4``
+     - 2 each
+     - inputs low, outputs open
+   * - ``sg13g2_tielo``
+     - 5
+     - the 36 low inputs, at most 8 on each
+   * - ``sg13g2_tiehi``
+     - 1
+     - the two flip-flop resets
+
+The flip-flops were wired like every other scan flip-flop before scan
+stitching, so all 88 are stitched into the nearest ``core_clk`` chain and
+counted in its length (Test), and the clock tree drives them as it drives the
+other registers. A change in metal therefore alters neither the clock tree
+nor a chain. The gates and ties were kept from repair and keep the masters
+above.
+
+Every cell is named ``spare_<cluster>_<cell>_<n>``, with the clusters
+numbered 0 to 43 row by row from the south-west, the cell's master without
+``sg13g2_``, and *n* counting from 0 within the cluster (``spare_0_nand2_2_1``,
+``spare_43_tielo_4``). The tie nets are ``spare_<cluster>_low_<n>`` and
+``spare_<cluster>_high``.
+
+The clusters stand on a grid over the central band, which spans the core's
+width between the macro rows S2 and N2 (y = 345.28 to 1,189.40 um). The grid
+has 11 columns at 206.27 um and 4 rows at 211.03 um, with one cluster at the
+centre of each field. The eight clusters that fall on the snapshot pair stand
+in the band 20 um beyond the pair's outer edges instead (y = 578.56 and
+956.12 um), and the two within 60 um of the pair's west end stand 60 um
+further west. Each then takes the nearest legal place on four whole rows,
+clear of the grid's via stacks and the macros' keep-outs, at most 14.88 um
+from its grid point. No cluster stands in the snapshot channel or its
+mouths, which carry the predictor's wires to the pair. With clusters there,
+about 170 of the predictor's registers were pushed out of the channel and
+global routing overflowed at both mouths. The lane channels and the gaps of
+the macro rows have none either, because they already place near 76% and
+the memory test's stations add to them.
+
+``make REVISION=base_eco2 floorplan`` places the clusters and writes the
+grid, and for every cluster its grid point, its centre and its move, to
+``reports/spare_cells.rpt`` in the level's build folder.
 
 Supplies
 --------
@@ -134,7 +214,8 @@ found, at 41.3 mW on the workload test at the typical corner:
 
 The chip's own drop from its supply pads to the straps over the block adds
 to these figures at every cell of the block, and must be budgeted by the
-chip.
+chip. A memory test run in the base with ECOs 1 and 2 draws nearly three
+times the workload's power (Memory test).
 
 Clocks
 ------
@@ -163,6 +244,7 @@ these delays as their clock-tree arcs.
      - Final, registers min / mean / max (ns)
      - Final with ECO 1, registers min / mean / max (ns)
      - Base with ECO 1, registers min / mean / max (ns)
+     - Base with ECOs 1 and 2, registers min / mean / max (ns)
    * - ``core_clk``
      - slow
      - 2.290 / 2.420 / 2.730
@@ -170,6 +252,7 @@ these delays as their clock-tree arcs.
      - 2.327 / 2.471 / 2.802 (macros 1.212 to 1.428)
      - 2.371 / 2.531 / 2.881 (macros 1.310 to 1.475)
      - 2.315 / 2.453 / 2.789 (macros 1.225 to 1.407)
+     - 2.086 / 2.254 / 2.768 (macros 1.031 to 1.208)
    * - ``core_clk``
      - typical
      - 1.472 / 1.546 / 1.699
@@ -177,6 +260,7 @@ these delays as their clock-tree arcs.
      - 1.480 / 1.583 / 1.842 (macros 0.771 to 0.932)
      - 1.493 / 1.612 / 1.871 (macros 0.828 to 0.952)
      - 1.489 / 1.577 / 1.792 (macros 0.789 to 0.939)
+     - 1.335 / 1.460 / 1.847 (macros 0.671 to 0.790)
    * - ``core_clk``
      - fast
      - 1.010 / 1.062 / 1.162
@@ -184,6 +268,7 @@ these delays as their clock-tree arcs.
      - 1.009 / 1.092 / 1.306 (macros 0.534 to 0.657)
      - 1.016 / 1.102 / 1.304 (macros 0.563 to 0.659)
      - 1.021 / 1.087 / 1.242 (macros 0.550 to 0.672)
+     - 0.915 / 1.010 / 1.313 (macros 0.471 to 0.555)
    * - ``ring_clk``
      - slow
      - 0.433 / 0.442 / 0.447
@@ -191,6 +276,7 @@ these delays as their clock-tree arcs.
      - 0.418 / 0.428 / 0.445
      - 0.604 / 0.610 / 0.623
      - 0.568 / 0.572 / 0.576
+     - 0.620 / 0.627 / 0.633
    * - ``ring_clk``
      - typical
      - 0.292 / 0.298 / 0.302
@@ -198,6 +284,7 @@ these delays as their clock-tree arcs.
      - 0.281 / 0.289 / 0.302
      - 0.384 / 0.389 / 0.396
      - 0.364 / 0.372 / 0.376
+     - 0.388 / 0.394 / 0.399
    * - ``ring_clk``
      - fast
      - 0.213 / 0.220 / 0.225
@@ -205,6 +292,7 @@ these delays as their clock-tree arcs.
      - 0.205 / 0.213 / 0.224
      - 0.258 / 0.262 / 0.270
      - 0.250 / 0.257 / 0.263
+     - 0.255 / 0.260 / 0.265
 
 The delays were measured by ``make views`` on the routed database, at the
 kit's slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
@@ -219,10 +307,13 @@ REVISION=eco1 views`` on its own layout (ECO 1 run record); its mean at the
 slow corner is 60 ps later than the final revision's. The column of the base
 with ECO 1 comes from ``make REVISION=base_eco1 views`` on its own layout (run
 record of the base with ECO 1); its mean at the slow corner is 33 ps later
-than the base's. Sign-off's mean
-arrival, which counts an ``sg13g2_buf_4`` driving the clock pin, is about
-0.08 ns later for both clocks (2.50 ns for ``core_clk`` and 0.53 ns for
-``ring_clk`` at the slow corner).
+than the base's. The column of the base with ECOs 1 and 2 comes from ``make
+REVISION=base_eco2 views`` on its layout after the ECOs on its routed
+database (run record of the ECOs on the routed base with ECOs 1 and 2); its
+mean at the slow corner is 199 ps earlier than the base with ECO 1's.
+Sign-off's mean arrival, which counts an ``sg13g2_buf_4`` driving the clock
+pin, is about 0.08 ns later for both clocks (2.50 ns for ``core_clk`` and
+0.53 ns for ``ring_clk`` at the slow corner).
 
 Resets
 ------
@@ -399,48 +490,161 @@ those that scan stitching reported for each revision.
      - Clock
      - Base (flip-flops)
      - Final (flip-flops)
+     - Base with ECOs 1 and 2 (flip-flops)
    * - 0
      - ``core_clk``
      - 1,646
      - 1,717
+     - 1,710
    * - 1 and 2
      - ``core_clk``
      - 1,647 each
      - 1,718 each
+     - 1,711 each
    * - 3
      - ``core_clk``
      - 1,647
      - 1,717
+     - 1,711
    * - 4 to 6
      - ``core_clk``
      - 1,647 each
      - 1,718 each
+     - 1,711 each
    * - 7
      - ``ring_clk``
      - 125
      - 125
+     - 125
 
-The chains hold all 11,653 flip-flops of the base and all 12,149 of the
-final. The longest takes 1,647 shift cycles in the base (65.9 us at 25 MHz)
-and 1,718 in the final (68.7 us). The tester's patterns therefore differ
-between the revisions.
+The chains hold all 11,653 flip-flops of the base, all 12,149 of the final
+and all 12,101 of the base with ECOs 1 and 2, of which 88 are spare (Spare
+cells). The longest takes 1,647 shift cycles in the base (65.9 us at
+25 MHz), 1,718 in the final (68.7 us) and 1,711 in the base with ECOs 1 and 2
+(68.4 us). The tester's patterns therefore differ between the revisions.
 
 Memory test
 ~~~~~~~~~~~
 
 The block contains 14 SRAM macros: eight RM_IHPSG13_2P_256x32_c2_bm_bist
 (energy), four RM_IHPSG13_1P_256x32_c2_bm_bist (capture) and two
-RM_IHPSG13_1P_256x64_c2_bm_bist (snapshot). Their BIST inputs are tied off
-(``A_BIST_EN``, ``B_BIST_EN`` and every other BIST input low), the bit masks
-are tied to ones, and ``A_DLY`` and ``B_DLY`` are tied to 1 as the datasheet
-requires. No BIST port of a macro reaches a pin, so a chip-level memory BIST
-controller cannot test them. The registers at the macro pins are scanned, so
-scan covers the logic up to the macros but not the arrays. The arrays can be
-exercised only through the block's own function. The energy memories can be
-read through the register ring (``ENERGY``, addresses 0x1000 to 0x17FF, as
-left by the last search), the capture memories come back through the replay
-stream after a handoff, and the snapshot memories are read only by the
-predictor's restore.
+RM_IHPSG13_1P_256x64_c2_bm_bist (snapshot). In the base with ECOs 1 and 2 a
+controller inside the block runs March C- over all 14 at once through their
+BIST inputs, at speed on ``core_clk``. No BIST port of a macro reaches a pin.
+The chip's test program starts the test and reads its result over the
+register ring through ``MBIST_CTRL`` (0x0020) and ``MBIST_STATUS`` (0x0021),
+as given in the interface document (Registers). The test runs in the
+functional mode (``test_mode`` and ``scan_en`` low, both clocks at their
+functional periods), so its timing is that signed off in ``func``.
+
+A run starts when bit 0 of ``MBIST_CTRL`` rises while the engine is idle.
+The engine leaves idle only on a locked measurement record, so the test
+program should start the test after a core reset and send no locked record
+until the test has finished. A rise starts no run and sets the refused bit
+when the engine is not idle, when a run is busy, or in the cycle in which a
+locked record taken in idle starts tracking. A second write of 1 is no rise
+and has no effect. The test program runs the test as follows:
+
+#. Write 1 to ``MBIST_CTRL``, after writing 0 if bit 0 is already high.
+#. Read ``MBIST_STATUS`` until done (bit 1) or refused (bit 2) is set. Busy
+   (bit 0) is high while the run goes on.
+#. On done, read failed (bit 3), which is set when any fail bit is set, and
+   the fail bits 29:16, which name the failing macros as in the table below.
+#. Write 0 to ``MBIST_CTRL``. Done, refused and the fail bits then read zero.
+
+After a refused start the program writes 0, brings the engine to idle (a
+core reset does) and starts again. Done, refused and the fail bits hold until
+bit 0 is written low or the core is reset, and the fail bits read zero until
+done is set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``MBIST_STATUS`` bits
+     - Macro
+   * - 16 to 23
+     - energy memory of bin lane 0 to 7 (E0 to E7)
+   * - 24 to 27
+     - capture bank 0 to 3 (C0 to C3)
+   * - 28
+     - snapshot, low half
+   * - 29
+     - snapshot, high half
+
+A run takes 5,128 ``core_clk`` cycles from the decision to start to done
+(37.4 us at 7.30 ns), as given in the specification (Memory test and spare
+cells, Sequence). Seen from the ring, the ring's latency adds to this. In
+18 runs of the testbench's memory test, with ``ring_clk`` at 25 MHz, the
+read that saw done came 5,255 to 5,364 ``core_clk`` cycles (38.4 to 39.2 us)
+after the write that started the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Effect
+   * - run busy
+     - The engine stays idle and starts no predictor command. Measurement records are accepted and dropped, samples are counted but not captured, no window is armed and no handoff is sent. A ring read of ``ENERGY`` answers failed, and every other register reads and writes as usual.
+   * - bit 0 written low during a run
+     - The run goes on to its end and busy stays high until then. Its results read zero, and a rise of bit 0 before its end is refused.
+   * - end of a run
+     - The snapshot count is zero and capture restarts empty, so no restore or replay reads a test pattern. ``ENERGY`` reads 0xAAAAAAAA at even offsets and 0x55555555 at odd offsets in every bin until a search writes the words.
+   * - ``core_rst_n`` low
+     - The run ends at once, and ``MBIST_CTRL`` and the results are cleared. The BIST enables can then fall next to a macro access, against the datasheet's rule, so no function reads memory contents written before a core reset. ``ENERGY`` is undefined until the first search, capture starts empty and the snapshot count is zero.
+   * - ``ring_rst_n`` low alone
+     - The run goes on, and its results stay readable.
+
+The march runs twice, with a solid and then a checkerboard background, in
+5,120 accesses (specification, Memory test and spare cells, Algorithm). An
+energy macro is written through port A and read through port B, the ports
+that its function uses. March C- finds every stuck-at and transition fault of
+a cell, every unlinked inversion, idempotent and state coupling fault between
+two cells, and every address decoder fault that maps an address to no word,
+to another word or to two words. Linked coupling faults, data retention and
+faults between the two ports of an energy macro are not covered and are not
+claimed. The testbench's fault run injects stuck-at, transition, coupling
+and address faults into every macro and found all 98 of them in the right
+fail bit.
+
+A run accesses every macro in every cycle and holds the lanes' clock gates
+open, so it draws far more than the workload. Sign-off's power and IR checks
+over one fault-free run (bench test ``mbist_power``) found at the typical
+corner, on the layout after the ECOs (run record of the ECOs on the routed
+base with ECOs 1 and 2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Memory test run
+     - Workload
+     - Limit
+   * - power
+     - 124.4 mW (46.4 mW in the macros)
+     - 44.5 mW
+     -
+   * - worst static drop, VDD
+     - 1.61 mV (0.134%)
+     - 1.33 mV (0.111%)
+     - 3%
+   * - worst static drop, VSS
+     - 1.40 mV (0.116%)
+     - 1.17 mV (0.098%)
+     - 3%
+
+The chip's supply must be sized for the run's power, not only the
+workload's.
+
+In the base, the final revision and both revisions with ECO 1 the BIST inputs
+are tied off (``A_BIST_EN``, ``B_BIST_EN`` and every other BIST input low),
+so no memory BIST can test the arrays. The registers at the macro pins are
+scanned, so scan covers the logic up to the macros but not the arrays, which
+can be exercised only through the block's own function. The energy memories
+can be read through the register ring (``ENERGY``, addresses 0x1000 to
+0x17FF, as left by the last search), the capture memories come back through
+the replay stream after a handoff, and the snapshot memories are read only by
+the predictor's restore. In every revision the bit masks are tied to ones,
+and ``A_DLY`` and ``B_DLY`` are tied to 1 as the datasheet requires.
 
 Hand-off views
 --------------
@@ -508,14 +712,18 @@ Known limitations and open items
 --------------------------------
 
 - Each later revision's abstract was compared with the base's by ``make
-  REVISION=... check-pins`` (final, eco1 and base_eco1): 309 pins in each,
-  0 differences.
+  REVISION=... check-pins`` (final, eco1, base_eco1 and base_eco2): 309 pins
+  in each, 0 differences.
 - Scan capture (``test_mode`` high, ``scan_en`` low) has no constraint set
   of its own. Its data paths are timed in ``func`` at a shorter period and
   the direct action of the reset pins in ``shift``, but capture at the
   tester's clocks has not been analysed as a mode.
-- The SRAM arrays cannot be tested by a chip-level memory BIST, as described
-  under Memory test.
+- In the base, the final revision and both revisions with ECO 1 the SRAM
+  arrays cannot be tested by a memory BIST, because their BIST inputs are
+  tied off (Memory test).
+- The final revision with ECO 1 has neither the memory test nor the spare
+  cells. ECO 2 must be carried to it as a sign-off level of its own before
+  the chip can take it with the interpolation.
 - The TopMetal2 straps are an assumption until chip integration places its
   grid. Straps at another pitch or position need a new IR analysis.
 - Density was not checked at the block's sign-off. TopMetal1 covers 5.7% of

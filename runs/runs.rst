@@ -315,3 +315,12 @@ the macros, as the specification defines it, from ``make utilization``.
      - 0
      - as in release 1.2
      - 16_release_1_3
+   * - base with ECOs 1 and 2, BIST clock and hold ECO stages on the routed database
+     - the whole sign-off from a clean clone: SIGNOFF PASS
+     - +0.057
+     - 0
+     - +0.010 (slow), sign-off
+     - 11, 11 and 13 edges, within the level's allowance of 20
+     - 0
+     - 52.4% synthesized, 58.8% routed
+     - 17_base_eco2_eco

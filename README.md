@@ -32,71 +32,59 @@ and 44 clusters of spare cells to the base with ECO 1 (`galium_acq_eco2`,
 
 Figures are from the whole sign-off run of each level that wrote its row of
 `runs/signoff.csv` (base and final: `runs/07_final_signoff.rst`; final with
-ECO 1: `runs/09_eco1.rst`; base with ECO 1: `runs/11_base_eco1.rst`) unless
-the last column names another run. The release 1.2 run read every figure
-again at each level (`runs/12_release_1_2.rst`).
+ECO 1: `runs/09_eco1.rst`; base with ECO 1: `runs/11_base_eco1.rst`; base
+with ECOs 1 and 2: `runs/17_base_eco2_eco.rst`) unless the last column names
+another run. The release 1.2 run read every figure of the first four levels
+again (`runs/12_release_1_2.rst`).
 
-| Target | Limit | Base | Final | Final with ECO 1 | Base with ECO 1 | Run |
-|---|---|---|---|---|---|---|
-| layout built from commit | | `6025967` | `6025967` | `99fd503` | `8add28d` | later commits change no layout input of the level |
-| setup slack, `core_clk` 7.30 ns, slow corner, both modes | >= 0 | +0.149 ns | +0.056 ns | +0.197 ns | +0.122 ns | sign-off |
-| hold slack, fast corner, both modes | >= 0 | +0.031 ns | +0.016 ns | +0.012 ns | +0.049 ns | sign-off |
-| throughput | 136.9 samples per us | 136.99 | 136.99 | 136.99 | 136.99 | bench `test=workload,seed=1` |
-| handoff latency | at most 112 cycles | 70 | 94 | 94 | 70 | bench `test=workload,seed=1` |
-| clock insertion delay, slow corner | at most 3.0 ns | 2.860 ns | 2.922 ns | 2.953 ns | 2.891 ns | `make check-clocks` |
-| macro clock lead over their registers | at least 0.7 ns | 1.003 ns | 0.977 ns | 0.934 ns | 0.990 ns | `make check-clocks` |
-| static IR drop per rail, at the assumed TopMetal2 crossings | 3% | 0.149% | 0.111% | 0.111% | 0.160% | sign-off |
-| power at the workload | | 41.3 mW | 45.1 mW | 45.7 mW | 41.3 mW | sign-off |
-| outline (die area) | 3,512,000 to 3,514,000 um2 | 3,513,067 um2 | 3,513,067 um2 | 3,513,067 um2 | 3,513,067 um2 | sign-off goal |
-| pins and outline against the base | unchanged | | 0 differences | 0 differences | 0 differences | sign-off `frozen`, `make check-pins` |
-| utilization at synthesis, flip-flops at scan size | about 51% base, 55% final | 51.0% | 53.6% | 53.8% | 51.3% | `make utilization` |
-| utilization routed, without fill | | 56.4% | 59.6% | 59.9% | 56.9% | `make utilization` |
-| band density after placement | below about 70% | 62.6% | 66.4% | 67.3% | 62.7% | `make check-floorplan`, release 1.2 run |
-| DRC (main rules), LVS, antennas, routing | clean | clean | clean | clean | clean | sign-off |
-| coverage, lines and branches | 90% | 99.09%, 98.84% | 99.26%, 99.02% | 99.27%, 99.03% | 99.11%, 98.86% | sign-off |
-| mutants, all and control | 85%, 70% | 28 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 28 of 30, 16 of 20 | release 1.1 run (`runs/10_release_1_1.rst`) for the first three; the base reads 16 of 20 control in a run where sign-off does not set mutant 108 aside, as in the base with ECO 1's recorded run (`runs/11_base_eco1.rst`) |
+| Target | Limit | Base | Final | Final with ECO 1 | Base with ECO 1 | Base with ECOs 1 and 2 | Run |
+|---|---|---|---|---|---|---|---|
+| layout built from commit | | `6025967` | `6025967` | `99fd503` | `8add28d` | `add5179` | later commits change no layout input of the level |
+| setup slack, `core_clk` 7.30 ns, slow corner, both modes | >= 0 | +0.149 ns | +0.056 ns | +0.197 ns | +0.122 ns | +0.057 ns | sign-off |
+| hold slack, fast corner, both modes | >= 0 | +0.031 ns | +0.016 ns | +0.012 ns | +0.049 ns | +0.018 ns (slow corner +0.010 ns) | sign-off |
+| throughput | 136.9 samples per us | 136.99 | 136.99 | 136.99 | 136.99 | 136.99 | bench `test=workload,seed=1` |
+| handoff latency | at most 112 cycles | 70 | 94 | 94 | 70 | 70 | bench `test=workload,seed=1` |
+| memory test faults found | 100% | | | | | 100% (98 of 98) | bench `test=mbist,seed=10` |
+| clock insertion delay, slow corner | at most 3.0 ns | 2.860 ns | 2.922 ns | 2.953 ns | 2.891 ns | 2.842 ns | `make check-clocks` |
+| macro clock lead over their registers | at least 0.7 ns | 1.003 ns | 0.977 ns | 0.934 ns | 0.990 ns | 1.002 ns, BIST clock pins included | `make check-clocks` |
+| static IR drop per rail, at the assumed TopMetal2 crossings | 3% | 0.149% | 0.111% | 0.111% | 0.160% | 0.111% | sign-off |
+| power at the workload | | 41.3 mW | 45.1 mW | 45.7 mW | 41.3 mW | 44.5 mW | sign-off |
+| power and IR drop of a memory test run | 3% | | | | | 124.4 mW, 0.134% | sign-off `power` and `ir`, `signoff/galium_acq_eco2_mbist_power.toml` |
+| outline (die area) | 3,512,000 to 3,514,000 um2 | 3,513,067 um2 | 3,513,067 um2 | 3,513,067 um2 | 3,513,067 um2 | 3,513,067 um2 | sign-off goal |
+| pins and outline against the base | unchanged | | 0 differences | 0 differences | 0 differences | 0 differences | sign-off `frozen`, `make check-pins` |
+| utilization at synthesis, flip-flops at scan size | about 51% base, 55% final | 51.0% | 53.6% | 53.8% | 51.3% | 52.4% | `make utilization` |
+| utilization routed, without fill | | 56.4% | 59.6% | 59.9% | 56.9% | 58.8% | `make utilization` |
+| band density after placement | below about 70% | 62.6% | 66.4% | 67.3% | 62.7% | 68.0% | `make check-floorplan`, release 1.2 run |
+| lane channels after placement | at most 78% in the base with ECOs 1 and 2 | | | | | 73.9%, 73.1% | `make check-floorplan` |
+| DRC (main rules), LVS, antennas, routing | clean | clean | clean | clean | clean | clean | sign-off |
+| coverage, lines and branches | 90% | 99.09%, 98.84% | 99.26%, 99.02% | 99.27%, 99.03% | 99.11%, 98.86% | 99.23%, 99.03% | sign-off |
+| mutants, all and control | 85%, 70% | 28 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 28 of 30, 16 of 20 | 28 of 30, 17 of 20 | release 1.1 run (`runs/10_release_1_1.rst`) for the first three; the base reads 16 of 20 control in a run where sign-off does not set mutant 108 aside, as in the base with ECO 1's recorded run (`runs/11_base_eco1.rst`) |
 
-The base with ECOs 1 and 2 (`galium_acq_eco2`), from its whole sign-off
-(`runs/15_base_eco2.rst`), which ends in `SIGNOFF FAIL` on hold at the slow
-corner alone:
-
-| Target | Limit | Base with ECOs 1 and 2 | Run |
-|---|---|---|---|
-| setup slack, slow corner, both modes | >= 0 | +0.118 ns | sign-off |
-| hold slack, fast and typical corners | >= 0 | +0.017 ns, +0.032 ns | sign-off |
-| hold slack, slow corner | >= 0 | -0.011 ns, 9 endpoints of lane 1, open | sign-off |
-| memory test faults found | 100% | 100% (98 of 98) | bench `test=mbist,seed=10` |
-| throughput, handoff latency | 136.9 samples per us, 112 cycles | 136.99, 70 | bench `test=workload,seed=1` |
-| clock insertion delay, slow corner | at most 3.0 ns | 2.850 ns | `make check-clocks` |
-| macro clock lead, functional clock pins | at least 0.7 ns | 1.004 ns | `make check-clocks` |
-| macro clock lead, BIST clock pins | at least 0.7 ns | -0.062 ns, open | `make check-clocks` |
-| lane channels placed, limit of this level | at most 78% | 73.9%, 73.1% (77.4%, 77.8% routed) | `make check-floorplan` |
-| static IR drop, power at the workload | 3% | 0.111%, 44.5 mW | sign-off |
-| coverage, mutants | 90%; 85%, 70% | 99.23%, 99.03%; 28 of 30, 17 of 20 | sign-off |
-| pins and outline against the base | unchanged | 0 differences | sign-off `frozen`, `make check-pins` |
-| synthesized cells | 64,000 limit | 57,357 | sign-off |
-
-| Size | Base | Final | Final with ECO 1 | Base with ECO 1 |
-|---|---|---|---|---|
-| requirements' estimate | 30,500 cells | 33,000 cells | 33,000 cells | 30,500 cells |
-| planned size | 55,930 cells | about 60,000 cells | about 60,000 cells | about 56,270 cells |
-| synthesized | 55,930 cells | 59,499 cells | 59,849 cells | 56,356 cells |
+| Size | Base | Final | Final with ECO 1 | Base with ECO 1 | Base with ECOs 1 and 2 |
+|---|---|---|---|---|---|
+| requirements' estimate | 30,500 cells | 33,000 cells | 33,000 cells | 30,500 cells | 30,500 cells |
+| planned size | 55,930 cells | about 60,000 cells | about 60,000 cells | about 56,270 cells | at most 64,000 cells |
+| synthesized | 55,930 cells | 59,499 cells | 59,849 cells | 56,356 cells | 57,357 cells |
 
 The planned size is the base's measured count, because one energy macro per
 bin holds `BINS` at 8, where each bin costs about 2,670 cells against the
 estimate's budget (`runs/01_first_synthesis.rst`). The final's adds the
-interpolation, and ECO 1 adds about 400 cells to either.
+interpolation, and ECO 1 adds about 400 cells to either. ECO 2's memory test
+adds about 1,000 at synthesis, and its 1,056 spare cells are added in layout.
 
 ## Status
 
-Release 1.3, tagged `v1.3`, adds the base with ECOs 1 and 2. The four
-earlier levels ended in `SIGNOFF PASS` with the release bars from a clean
-checkout beside the locked limits (`runs/16_release_1_3.rst`). The new level
-is not signed off: its whole sign-off ends in `SIGNOFF FAIL` on 9 hold
-endpoints at the slow corner (-0.011 ns), and its BIST clock pins miss the
-0.7 ns macro lead of `make check-clocks`; both stand in `signoff/pending`.
-Its global routing leaves 11 to 13 gcell edges over, within an allowance of
-20 that only this level has, and detailed routing ends clean.
+Release 1.3 adds the base with ECOs 1 and 2. The four earlier levels ended in
+`SIGNOFF PASS` with the release bars from a clean checkout beside the locked
+limits (`runs/16_release_1_3.rst`). The new level's layout first missed hold
+at the slow corner on 9 endpoints (-0.011 ns) and the 0.7 ns macro lead on
+its BIST clock pins (`runs/15_base_eco2.rst`). Two ECO stages on its routed
+database move each BIST clock pin onto its functional pin's clock leaf and
+pad hold where sign-off's own parasitics read under 0.015 ns (15 delay
+cells). Its whole sign-off with `--record` from a clean clone then ended in
+`SIGNOFF PASS galium_acq_eco2: 30 passed` (`runs/17_base_eco2_eco.rst`). Its
+global routing leaves 11 to 13 gcell edges over, within an allowance of 20
+that only this level has, and detailed routing ends clean.
 
 Release 1.2 is commit `4234a4f`, tagged `v1.2`: the base, the final revision,
 the final revision with ECO 1 and the base with ECO 1 (sign-off level
@@ -128,14 +116,13 @@ The kit's DRC runs with its main rules only, as a release of this size runs
 it, and density was not checked.
 
 Open items:
-- Base with ECOs 1 and 2: hold at the slow corner (9 endpoints of lane 1,
-  -0.011 ns) needs a hold ECO on the routed database; the BIST clock pins
-  lead their station registers by -0.062 to 0.174 ns against 0.7 ns; `make
-  check-views` fails on the same slow-corner hold; the memory test run's own
-  power and IR drop were not computed; mutant 28 (one bit of a station's
-  compare) survives because the fault campaign puts one fault on one bit of
-  each macro; spare cells stand in the band only, none in the snapshot
-  channel (specification, Memory test and spare cells).
+- Base with ECOs 1 and 2: mutant 28 (one bit of a station's compare)
+  survives, because catching it needs a fault on that bit alone, and a test
+  run for every bit and polarity of every macro was not added
+  (`runs/17_base_eco2_eco.rst`); spare cells stand in the band only, none in
+  the snapshot channel (specification, Memory test and spare cells); the
+  hold ECO leaves +0.010 ns at the slow corner and the BIST clock move took
+  setup from +0.118 to +0.057 ns, both met with little in hand.
 - The cell count is about 83% above the requirements' estimate, and the bin
   count needs the customer's agreement (`runs/01_first_synthesis.rst`).
 - Mutant survivors that change no output at the pins are argued, not proved,
@@ -170,8 +157,8 @@ Open items:
   measured cycle offsets from the coast entry (`runs/14_live_count_checks.rst`);
   the final bench's 12 runs take about 60 s, over sign-off's 40 s
   guideline (the base with ECO 1's take 22 s).
-- Scan capture has no constraint mode of its own, and the SRAMs cannot be
-  reached by a chip-level memory BIST (`doc/integration.rst`).
+- Scan capture has no constraint mode of its own, and in the revisions
+  without ECO 2 the SRAMs cannot be tested (`doc/integration.rst`).
 
 The base RTL is frozen at commit `0c29311` and its outline with it: die
 2,289.12 x 1,534.68 um, core 2,268.96 x 1,512.00 um. The later revisions'
@@ -216,7 +203,7 @@ base with ECO 1) or `REVISION=base_eco2` (the base with ECOs 1 and 2).
 | `make synth` | synthesis at the slow corner |
 | `make place` | floorplan, macros, pins, grid, scan swap, placement, scan stitch |
 | `make route` | clock tree, repair, global and detailed routing |
-| `make gds` | final database and GDS, with the final's clock ECO |
+| `make gds` | final database and GDS, with the later levels' clock slew repair and, for the base with ECOs 1 and 2, its BIST clock and hold ECO stages on the routed database |
 | `make views` | GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC per mode |
 | `make check-floorplan` | placed design against the floorplan and scan targets |
 | `make check-clocks` | insertion delay, macro lead and port register skew |
