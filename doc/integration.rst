@@ -167,6 +167,11 @@ global routing overflowed at both mouths. The lane channels and the gaps of
 the macro rows have none either, because they already place near 76% and
 the memory test's stations add to them.
 
+.. image:: images/galium_acq_eco2_spare_cells.png
+
+The picture shows the 44 clusters in red over the placed level, drawn from
+its placed DEF by ``make REVISION=base_eco2 spare-picture``.
+
 ``make REVISION=base_eco2 floorplan`` places the clusters and writes the
 grid, and for every cluster its grid point, its centre and its move, to
 ``reports/spare_cells.rpt`` in the level's build folder.

@@ -160,6 +160,18 @@ $(LAYOUT_DIR)/5_6_hold_eco.odb: $(call stamps,flow/base_eco2/5_6_hold_eco.tcl fl
 	  || { tail -20 $(LAYOUT_DIR)/logs/5_6_hold_eco.log; exit 1; }
 $(LAYOUT_DIR)/5_6_hold_eco.def: $(LAYOUT_DIR)/5_6_hold_eco.odb
 
+# the spare clusters in red over the placed level, for the specification and the run records
+$(LAYOUT_DIR)/reports/spare_cells.txt: $(LAYOUT_DIR)/3_3_detail_place.def
+	awk '/^COMPONENTS/,/^END COMPONENTS/' $< | grep -oE '^ *- spare_[^ ]+' | awk '{print "cell " $$2}' > $@
+	test -s $@
+
+$(LAYOUT_DIR)/reports/spare_cells.png: $(LAYOUT_DIR)/reports/spare_cells.txt flow/base_eco1/picture_eco.py
+	python3 flow/base_eco1/picture_eco.py $(LAYOUT_DIR)/3_3_detail_place.def $< $@ 0 0 2289.12 1534.68 1200 \
+	  $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(layout_macros),$(SRAM_DIR)/lef/$(macro).lef)
+
+.PHONY: spare-picture
+spare-picture: $(LAYOUT_DIR)/reports/spare_cells.png
+
 # the padded layout timed on its own extraction
 $(LAYOUT_DIR)/reports/5_6_hold.rpt: $(call stamps,flow/base_eco2/hold_report.tcl $(LAYOUT_DIR)/5_6_hold_eco.odb \
   $(call eco_spef,5_6_hold_eco))

@@ -213,6 +213,7 @@ base with ECO 1) or `REVISION=base_eco2` (the base with ECOs 1 and 2).
 | `make latency` | handoff latency by step |
 | `make utilization` | utilization at synthesis and after routing |
 | `make worst-paths` | five worst setup and hold paths of the routed layout |
+| `make REVISION=base_eco2 spare-picture` | the spare clusters over the placed base with ECOs 1 and 2 |
 | `make signoff` | full rebuild and sign-off of all five levels |
 | `make REVISION=eco1 eco1-in-place` | the in-place ECO 1 attempt on the final revision's routed database, for its record |
 | `make REVISION=base_eco1 base-eco1-in-place` | the in-place ECO 1 attempt on the base's routed database, for its record |
