@@ -32,16 +32,49 @@ times BIST clock pins, which are tied off in these levels, and
 cells, which their placed layouts do not hold. They were not run again at
 the tag.
 
-The base with ECOs 1 and 2 was signed off from the main checkout's build of
-commit ``dcf356d``'s layout inputs, not from a clean clone, with
-``signoff run signoff/galium_acq_eco2.toml -j 4 --record`` and without the
-release bars, because the level has an open item of the project's own
-(``signoff/pending``, the BIST clock pins' lead). It ended in ``SIGNOFF
-FAIL``: hold at the slow corner misses on 9 endpoints by up to 0.011 ns, and
-every other check passed (the run record of the base with ECOs 1 and 2).
-Release 1.3 is therefore not signed off at this level, and its two slack
-rows stand in ``signoff/pending``.
+The commits after ``d6d7b7a`` that the four levels also read changed
+further with the ECO stages of the new level: ``flow/6_final.tcl`` reads
+``FINAL_START`` and ``flow/views_spef.tcl`` reads ``SPEF_DEF``, both unset
+for them, and ``flow/flow.mk`` adds rules that only the new level names. The
+base rebuilt with these scripts in a clean clone of ``add5179`` gave the same
+``6_final.def``, netlist, SPEF and abstract byte for byte, and the same
+views' SPEF and GDS geometry, which differ only in their date stamps.
 
-CI passed from a clean clone of commit ``3469984`` with an empty HOME in
-1,647 s. Later commits change only documents, run records and
-``runs/signoff.csv``.
+The first sign-off of the base with ECOs 1 and 2 ended in ``SIGNOFF FAIL``
+on 9 hold endpoints at the slow corner (``runs/15_base_eco2.rst``). After the
+ECO stages on its routed database (``runs/17_base_eco2_eco.rst``) a whole
+sign-off with ``--record`` from a clean clone of ``add5179`` ended in
+``SIGNOFF PASS`` and wrote the level's rows of ``runs/signoff.csv``. Sign-off
+takes ``--record`` and ``--release`` only in separate runs, so the release
+run came after it.
+
+The release run of the level used a clean clone of ``30046d9`` with the
+locked limits beside it and a build folder of its own, in which
+``make REVISION=base gds final-picture views`` and ``make REVISION=base_eco2
+prepare-revision`` rebuilt both layouts (28 minutes). The clone was then
+brought to ``2bd6578``, which adds only run records, documents and the
+recorded figures, and
+``make REVISION=base_eco2 signoff-only SIGNOFF_FLAGS=--release JOBS=7`` ran
+the whole sign-off with the release bars:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 863 s
+   PASS  gatesim      24 of 24 items passed, 2676 s
+   PASS  mutants      2 of 2 items passed, 2913 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS galium_acq_eco2: 31 passed; not applicable: rebuilt, levels, faults
+
+It took 49 minutes (``Elapsed (wall clock) time: 48:54``). Every figure
+equals the recorded run's, as the ``record`` check compares them.
+
+Release 1.3 is commit ``2bd6578``, tagged ``v1.3``. Its five levels passed
+with the release bars: the four earlier ones in the run above at
+``d6d7b7a`` and the base with ECOs 1 and 2 at ``2bd6578``. ``signoff/pending``
+is gone. The earlier tag ``v1.3`` on ``5171e1c``, where the new level had
+not passed, was moved.
+
+CI passed from a clean clone of commit ``2bd6578`` with an empty HOME in
+1,573 s, beside the level's release run. Later commits add the spare cells'
+picture and its make target, a row of the tools' table, run records and
+documents.

@@ -75,16 +75,20 @@ adds about 1,000 at synthesis, and its 1,056 spare cells are added in layout.
 ## Status
 
 Release 1.3 adds the base with ECOs 1 and 2. The four earlier levels ended in
-`SIGNOFF PASS` with the release bars from a clean checkout beside the locked
-limits (`runs/16_release_1_3.rst`). The new level's layout first missed hold
+`SIGNOFF PASS` with the release bars from a clean checkout of `d6d7b7a`
+beside the locked limits, and later commits change nothing that they build
+or check (`runs/16_release_1_3.rst`). The new level's layout first missed hold
 at the slow corner on 9 endpoints (-0.011 ns) and the 0.7 ns macro lead on
 its BIST clock pins (`runs/15_base_eco2.rst`). Two ECO stages on its routed
 database move each BIST clock pin onto its functional pin's clock leaf and
 pad hold where sign-off's own parasitics read under 0.015 ns (15 delay
 cells). Its whole sign-off with `--record` from a clean clone then ended in
-`SIGNOFF PASS galium_acq_eco2: 30 passed` (`runs/17_base_eco2_eco.rst`). Its
-global routing leaves 11 to 13 gcell edges over, within an allowance of 20
-that only this level has, and detailed routing ends clean.
+`SIGNOFF PASS galium_acq_eco2: 30 passed` (`runs/17_base_eco2_eco.rst`), and
+its release run from a clean checkout beside the locked limits in `SIGNOFF
+PASS galium_acq_eco2: 31 passed` (`runs/16_release_1_3.rst`). Release 1.3 is
+commit `2bd6578`, tagged `v1.3`. The new level's global routing leaves 11
+to 13 gcell edges over, within an allowance of 20 that only this level has,
+and detailed routing ends clean.
 
 Release 1.2 is commit `4234a4f`, tagged `v1.2`: the base, the final revision,
 the final revision with ECO 1 and the base with ECO 1 (sign-off level
@@ -179,10 +183,10 @@ sign-off, the four-state reset check and the scan shift check; then the
 final's bench through the sign-off command, its model cases, and its flow
 through placement on the base's floorplan with the same checks; then the
 bench and model cases of both revisions with ECO 1 and of the base with ECOs 1
-and 2. `.ci/run` passed in 27 minutes (1,647 s) from a clean clone of commit
-`3469984` with an empty HOME at the default 8 jobs, beside two whole
-sign-offs on the same machine; at `95b62ea`, before ECO 2, it took 1,426 s
-with the machine otherwise idle. `make signoff` rebuilds the five levels
+and 2. `.ci/run` passed in 26 minutes (1,573 s) from a clean clone of commit
+`2bd6578` with an empty HOME at the default 8 jobs, beside a whole sign-off
+on the same machine; at `95b62ea`, before ECO 2, it took 1,426 s with the
+machine otherwise idle. `make signoff` rebuilds the five levels
 (base, final, final with ECO 1, base with ECO 1, base with ECOs 1 and 2) from a clean checkout to GDS
 and views, runs the project's own checks and the whole sign-off of each. The
 base's layout and views come first. Each level is then prepared in turn
