@@ -101,6 +101,26 @@ scan (12,101 flip-flops on 8 chains) and latency checks, and
 ``utilization`` (58.8% routed, band 68.0% placed). A clean clone of the
 commit that added the stages rebuilt the same ``6_final.def`` byte for byte.
 
+``make REVISION=base_eco2 worst-paths`` on the result, which times with the
+flow's own extraction and so reads setup about 0.3 ns better at the slow
+corner than sign-off does (the predictor path at +0.396 ns here is sign-off's
+worst at +0.057 ns):
+
+.. code-block:: text
+
+   setup paths at the slow corner
+     lane[1].unit.window_base[0]$_DFFE_PP_/Q   lane[1].unit.magnitude_valid$_DFF_PP0_/D     0.334 ns
+     predictor.uop[18]$_DFFE_PP0P_/Q           predictor.operand_b[17]$_DFFE_PP0P_/D        0.396 ns
+     predictor.w2_forward$_DFF_P_/Q            predictor.registers[6][10]$_DFFE_PP0P_/D     0.403 ns
+   hold paths at the fast corner
+     lane[2].unit.carry_offset[4]$_DFF_P_/Q    lane[1].unit.energy[24]$_DFF_P_/SCD          0.012 ns
+     lane[2].unit.energy_offset[4]$_DFF_P_/Q   lane[1].unit.energy[23]$_DFF_P_/SCD          0.012 ns
+     lane[2].unit.upper_im[8]$_DFF_P_/Q        lane[1].unit.sample_re[10]$_DFF_P_/SCD       0.014 ns
+
+The routed picture in ``doc/images/galium_acq_eco2_routed.png`` is redrawn
+from the final DEF after the ECOs by ``flow/picture.tcl`` at a width of 800
+pixels.
+
 Memory test power
 -----------------
 
