@@ -905,7 +905,9 @@ Ports
 
 Every macro is tested through its BIST inputs, so no logic is added on a
 functional memory input. ``*_BIST_CLK`` takes the same clock net as the
-port's ``*_CLK`` inside the memory wrapper, ``*_BIST_BM`` is tied to ones,
+port's ``*_CLK`` inside the memory wrapper, and in the layout both pins hang
+on the same leaf of the clock tree, so the BIST clock pin keeps the macro
+lead of at least 0.7 ns. ``*_BIST_BM`` is tied to ones,
 ``*_BIST_DIN`` takes the even and odd pattern nets, and ``*_BIST_EN`` is high
 from the run's enable rise to its fall. An energy macro is written through
 port A (``A_BIST_MEN``, ``A_BIST_WEN``) and read through port B
