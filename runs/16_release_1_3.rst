@@ -38,7 +38,11 @@ further with the ECO stages of the new level: ``flow/6_final.tcl`` reads
 for them, and ``flow/flow.mk`` adds rules that only the new level names. The
 base rebuilt with these scripts in a clean clone of ``add5179`` gave the same
 ``6_final.def``, netlist, SPEF and abstract byte for byte, and the same
-views' SPEF and GDS geometry, which differ only in their date stamps.
+views' SPEF and GDS geometry, which differ only in their date stamps. The
+final revision, the final revision with ECO 1 and the base with ECO 1, rebuilt
+to GDS in the same clone, gave ``6_final.def``, ``6_final.v``,
+``6_final.spef`` and ``6_final.sdc`` equal byte for byte to those of the
+release run at ``d6d7b7a``, as did the base.
 
 The first sign-off of the base with ECOs 1 and 2 ended in ``SIGNOFF FAIL``
 on 9 hold endpoints at the slow corner (``runs/15_base_eco2.rst``). After the
@@ -75,6 +79,7 @@ is gone. The earlier tag ``v1.3`` on ``5171e1c``, where the new level had
 not passed, was moved.
 
 CI passed from a clean clone of commit ``2bd6578`` with an empty HOME in
-1,573 s, beside the level's release run. Later commits add the spare cells'
+1,573 s, beside the level's release run, and from one of ``2f84301`` in
+1,383 s. Later commits add the spare cells'
 picture and its make target, a row of the tools' table, run records and
 documents.

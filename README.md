@@ -76,8 +76,9 @@ adds about 1,000 at synthesis, and its 1,056 spare cells are added in layout.
 
 Release 1.3 adds the base with ECOs 1 and 2. The four earlier levels ended in
 `SIGNOFF PASS` with the release bars from a clean checkout of `d6d7b7a`
-beside the locked limits, and later commits change nothing that they build
-or check (`runs/16_release_1_3.rst`). The new level's layout first missed hold
+beside the locked limits. Rebuilt with the scripts of the release commit,
+their final layouts, netlists and parasitics are equal byte for byte to that
+run's (`runs/16_release_1_3.rst`). The new level's layout first missed hold
 at the slow corner on 9 endpoints (-0.011 ns) and the 0.7 ns macro lead on
 its BIST clock pins (`runs/15_base_eco2.rst`). Two ECO stages on its routed
 database move each BIST clock pin onto its functional pin's clock leaf and
