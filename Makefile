@@ -9,9 +9,11 @@ JOBS ?= 8
 # with eco/base-eco1-*.patch applied, laid out in full on the base's floorplan (its in-place stage
 # on the base's routed layout, base-eco1-in-place, missed setup and stays for the run record); or
 # the base with ECOs 1 and 2, which adds eco/base-eco2-*.patch (memory test) and spare cells, laid
-# out in full on the base's floorplan
+# out in full on the base's floorplan; or the base with ECOs 1 to 3, which adds eco/base-eco3-*.patch
+# (no memory test start during a replay) as a change in metal only of the base with ECOs 1 and 2's
+# routed and filled layout, with its spare cells
 REVISION ?= base
-LEVELS := base final eco1 base_eco1 base_eco2
+LEVELS := base final eco1 base_eco1 base_eco2 base_eco3
 ifeq ($(REVISION),base)
 BUILD_NAME := galium_acq
 DESIGN_JSON := design.json
@@ -27,8 +29,11 @@ DESIGN_JSON := designs/galium_acq_eco1.json
 else ifeq ($(REVISION),base_eco2)
 BUILD_NAME := galium_acq_eco2
 DESIGN_JSON := designs/galium_acq_eco2.json
+else ifeq ($(REVISION),base_eco3)
+BUILD_NAME := galium_acq_eco3
+DESIGN_JSON := designs/galium_acq_eco3.json
 else
-$(error REVISION must be base, final, eco1, base_eco1 or base_eco2)
+$(error REVISION must be base, final, eco1, base_eco1, base_eco2 or base_eco3)
 endif
 BUILD := build/$(BUILD_NAME)
 CONFIG := signoff/$(BUILD_NAME).toml
@@ -40,8 +45,9 @@ FINAL_SRC := build/galium_acq_final/src
 ECO1_SRC := build/galium_acq_final_eco1/src
 BASE_ECO1_SRC := build/galium_acq_eco1/src
 BASE_ECO2_SRC := build/galium_acq_eco2/src
-PATCHED_SRC := $(if $(filter final,$(REVISION)),$(FINAL_SRC),$(if $(filter eco1,$(REVISION)),$(ECO1_SRC),$(if $(filter base_eco1,$(REVISION)),$(BASE_ECO1_SRC),$(if $(filter base_eco2,$(REVISION)),$(BASE_ECO2_SRC)))))
-.PHONY: final-src eco1-src base-eco1-src base-eco2-src
+BASE_ECO3_SRC := build/galium_acq_eco3/src
+PATCHED_SRC := $(if $(filter final,$(REVISION)),$(FINAL_SRC),$(if $(filter eco1,$(REVISION)),$(ECO1_SRC),$(if $(filter base_eco1,$(REVISION)),$(BASE_ECO1_SRC),$(if $(filter base_eco2,$(REVISION)),$(BASE_ECO2_SRC),$(if $(filter base_eco3,$(REVISION)),$(BASE_ECO3_SRC))))))
+.PHONY: final-src eco1-src base-eco1-src base-eco2-src base-eco3-src
 final-src:
 	scripts/apply_eco.sh $(FINAL_SRC) final
 eco1-src:
@@ -50,6 +56,8 @@ base-eco1-src:
 	scripts/apply_eco.sh $(BASE_ECO1_SRC) base_eco1
 base-eco2-src:
 	scripts/apply_eco.sh $(BASE_ECO2_SRC) base_eco2
+base-eco3-src:
+	scripts/apply_eco.sh $(BASE_ECO3_SRC) base_eco3
 
 ifneq ($(PATCHED_SRC),)
 $(PATCHED_SRC)/.applied: FORCE
@@ -136,6 +144,7 @@ $(eval $(call level_chain,final,base))
 $(eval $(call level_chain,eco1,final))
 $(eval $(call level_chain,base_eco1,eco1))
 $(eval $(call level_chain,base_eco2,base_eco1))
+$(eval $(call level_chain,base_eco3,base_eco2))
 
 # one level: prepared, then signed off
 signoff-revision: prepare-revision

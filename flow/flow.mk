@@ -135,6 +135,7 @@ ECO_SPEF_DIR = $(LAYOUT_DIR)/eco_parasitics
 HOLD_ECO_MARGIN = 0.015
 eco_spef = $(ECO_SPEF_DIR)/$(1)/galium_acq_slow.spef $(ECO_SPEF_DIR)/$(1)/galium_acq_fast.spef
 final_start = $(LAYOUT_DIR)/5_6_hold_eco.odb
+final_checks = $(LAYOUT_DIR)/reports/5_6_hold.rpt
 
 $(LAYOUT_DIR)/5_5_clock_eco.odb: $(call stamps,flow/base_eco2/5_5_clock_eco.tcl flow/setup.tcl flow/global_route.tcl \
   $(LAYOUT_DIR)/5_4_fill.odb)
@@ -179,6 +180,83 @@ $(LAYOUT_DIR)/reports/5_6_hold.rpt: $(call stamps,flow/base_eco2/hold_report.tcl
 	  HOLD_REPORT=$@.new $(PNR) -exit flow/base_eco2/hold_report.tcl > $(LAYOUT_DIR)/logs/5_6_hold_report.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/logs/5_6_hold_report.log; exit 1; }
 	mv $@.new $@
+endif
+
+ifeq ($(REVISION),base_eco3)
+# ECO 3 in metal only on the routed and filled DEF of the base with ECOs 1 and 2, which that level's
+# own build writes. The stage finds the start decision and the spare cells, rewires them, holds every
+# other net as fixed shapes and routes the changed nets on Metal2 and Metal3; their wires are then
+# spliced into the start DEF, so that every other net keeps its exact text. The result is timed at
+# every corner on the views' extraction of the spliced DEF, and the change before routing on the
+# start's parasitics with the changed nets estimated.
+ECO_START_DIR = build/galium_acq_eco2
+ECO_START_DEF = $(ECO_START_DIR)/6_final.def
+ECO_START_VIEWS = $(ECO_START_DIR)/views
+ECO_DIR = $(LAYOUT_DIR)/eco
+ECO_CORNERS = slow typ fast
+final_start = $(LAYOUT_DIR)/6_1_metal_eco.odb
+final_checks = $(LAYOUT_DIR)/reports/6_1_timing.rpt $(LAYOUT_DIR)/reports/6_1_unrouted_timing.rpt
+eco_timing_env = NUM_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) FLOW_DIR=flow FUNC_SDC=$(LAYOUT_SDC)
+
+$(ECO_DIR)/patches.txt: $(call stamps,$(ECO_START_DEF) flow/base_eco3/eco_def.py)
+	@mkdir -p $(ECO_DIR) $(LAYOUT_DIR)/logs
+	python3 flow/base_eco3/eco_def.py patches $(ECO_START_DEF) $@
+
+$(ECO_DIR)/routed.def $(ECO_DIR)/nets.txt $(ECO_DIR)/unrouted.def &: $(call stamps,flow/base_eco3/6_1_metal_eco.tcl $(ECO_START_DEF)) \
+  $(ECO_DIR)/patches.txt
+	@mkdir -p $(LAYOUT_DIR)/reports
+	$(layout_env) ECO_START_DEF=$(ECO_START_DEF) ECO_PATCHES=$(ECO_DIR)/patches.txt ECO_NETS=$(ECO_DIR)/nets.txt \
+	  ECO_REPORT=$(LAYOUT_DIR)/reports/6_1_metal_eco.rpt ECO_UNROUTED_DEF=$(ECO_DIR)/unrouted.def \
+	  ECO_ROUTED_DEF=$(ECO_DIR)/routed.def ECO_DRC_REPORT=$(LAYOUT_DIR)/reports/6_1_metal_eco_drc.rpt \
+	  ECO_ANTENNA_REPORT=$(LAYOUT_DIR)/reports/6_1_metal_eco_antenna.rpt \
+	  $(PNR) -exit flow/base_eco3/6_1_metal_eco.tcl > $(LAYOUT_DIR)/logs/6_1_metal_eco.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/6_1_metal_eco.log; exit 1; }
+
+$(LAYOUT_DIR)/6_1_metal_eco.def: $(ECO_DIR)/routed.def $(ECO_DIR)/nets.txt
+	python3 flow/base_eco3/eco_def.py splice $(ECO_START_DEF) $(ECO_DIR)/routed.def $(ECO_DIR)/nets.txt $@
+
+$(LAYOUT_DIR)/6_1_metal_eco.odb: $(call stamps,$(LAYOUT_DIR)/6_1_metal_eco.def flow/base_eco3/read_def.tcl)
+	$(layout_env) ECO_DEF=$(LAYOUT_DIR)/6_1_metal_eco.def $(PNR) -exit flow/base_eco3/read_def.tcl \
+	  > $(LAYOUT_DIR)/logs/6_1_read_def.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/6_1_read_def.log; exit 1; }
+
+# the changed pins, as the stage's report names them
+eco_through = $$(sed -n 's/^timed through: //p' $(LAYOUT_DIR)/reports/6_1_metal_eco.rpt)
+
+# after routing: the views' extraction of the spliced DEF
+$(foreach corner,$(ECO_CORNERS),$(ECO_DIR)/routed_parasitics/galium_acq_$(corner).spef) &: \
+  $(call stamps,$(LAYOUT_DIR)/6_1_metal_eco.def flow/views_spef.tcl flow/wire_rc.tcl)
+	@mkdir -p $(ECO_DIR)/routed_parasitics
+	$(views_env) VIEWS_DIR=$(ECO_DIR)/routed_parasitics SPEF_DEF=$(LAYOUT_DIR)/6_1_metal_eco.def EXTRACTION_RULES=$(EXTRACTION_RULES) \
+	  CAPACITANCE_SCALES="$(CAPACITANCE_SCALES)" $(OPENROAD) -exit -no_init flow/views_spef.tcl \
+	  > $(LAYOUT_DIR)/logs/6_1_parasitics.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/6_1_parasitics.log; exit 1; }
+
+$(LAYOUT_DIR)/reports/6_1_timing.rpt: $(call stamps,flow/base_eco3/eco_timing.tcl $(LAYOUT_SDC) $(LAYOUT_DIR)/6_1_metal_eco.def) \
+  $(foreach corner,$(ECO_CORNERS),$(ECO_DIR)/routed_parasitics/galium_acq_$(corner).spef)
+	$(eco_timing_env) TIMING_DEF=$(LAYOUT_DIR)/6_1_metal_eco.def TIMING_SPEF_DIR=$(ECO_DIR)/routed_parasitics \
+	  TIMING_THROUGH="$(eco_through)" TIMING_REPORT=$@.new $(OPENROAD) -exit -no_init flow/base_eco3/eco_timing.tcl \
+	  > $(LAYOUT_DIR)/logs/6_1_timing.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/6_1_timing.log; exit 1; }
+	mv $@.new $@
+
+# before routing: the start's own parasitics without the changed nets, which are estimated
+$(foreach corner,$(ECO_CORNERS),$(ECO_DIR)/start_parasitics/galium_acq_$(corner).spef) &: $(ECO_DIR)/nets.txt \
+  $(call stamps,flow/base_eco3/eco_def.py $(foreach corner,$(ECO_CORNERS),$(ECO_START_VIEWS)/galium_acq_$(corner).spef))
+	@mkdir -p $(ECO_DIR)/start_parasitics
+	for corner in $(ECO_CORNERS); do \
+	  python3 flow/base_eco3/eco_def.py spef $(ECO_START_VIEWS)/galium_acq_$$corner.spef $(ECO_DIR)/nets.txt \
+	    $(ECO_DIR)/start_parasitics/galium_acq_$$corner.spef || exit 1; \
+	done
+
+$(LAYOUT_DIR)/reports/6_1_unrouted_timing.rpt: $(call stamps,flow/base_eco3/eco_timing.tcl $(LAYOUT_SDC)) $(ECO_DIR)/unrouted.def \
+  $(foreach corner,$(ECO_CORNERS),$(ECO_DIR)/start_parasitics/galium_acq_$(corner).spef)
+	$(eco_timing_env) TIMING_DEF=$(ECO_DIR)/unrouted.def TIMING_SPEF_DIR=$(ECO_DIR)/start_parasitics TIMING_ESTIMATE=1 \
+	  CAPACITANCE_SCALES="$(CAPACITANCE_SCALES)" TIMING_THROUGH="$(eco_through)" TIMING_REPORT=$@.new \
+	  $(OPENROAD) -exit -no_init flow/base_eco3/eco_timing.tcl > $(LAYOUT_DIR)/logs/6_1_unrouted_timing.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/6_1_unrouted_timing.log; exit 1; }
+	mv $@.new $@
+
+.PHONY: metal-eco
+metal-eco: $(final_checks)
+	cat $(final_checks)
 endif
 
 ifeq ($(REVISION),base_eco1)
@@ -288,6 +366,10 @@ ifneq ($(filter final eco1 base_eco1 base_eco2,$(REVISION)),)
 layout_inputs += $(wildcard flow/final/*.tcl) scripts/compare_floorplan.py \
   $(BASE_FLOORPLAN) $(BASE_FLOORPLAN_DEF) $(LAYOUT_DIR)/base_floorplan.tcl
 endif
+ifeq ($(REVISION),base_eco3)
+layout_inputs += $(ECO_START_DEF) $(wildcard flow/base_eco3/*) flow/views_spef.tcl flow/wire_rc.tcl $(LAYOUT_DIR)/6_1_metal_eco.def \
+  $(LAYOUT_DIR)/6_1_metal_eco.odb $(foreach corner,$(ECO_CORNERS),$(ECO_START_VIEWS)/galium_acq_$(corner).spef)
+endif
 ifeq ($(REVISION),base_eco2)
 layout_inputs += $(spare_cells) $(PLACE_BLOCKAGES) $(wildcard flow/base_eco2/*.tcl) flow/views_spef.tcl flow/wire_rc.tcl \
   $(foreach stage,5_5_clock_eco 5_6_hold_eco,$(LAYOUT_DIR)/$(stage).odb $(LAYOUT_DIR)/$(stage).def $(call eco_spef,$(stage)))
@@ -333,7 +415,7 @@ compare-floorplan: $(CHECK_DEF)
 
 # final database, DEF, netlist, constraints and parasitics, from the fill stage or the last ECO stage
 $(LAYOUT_DIR)/6_final.odb: $(call stamps,flow/6_final.tcl flow/setup.tcl $(tree_timed) $(or $(final_start),$(LAYOUT_DIR)/5_4_fill.odb)) \
-  $(if $(final_start),$(LAYOUT_DIR)/reports/5_6_hold.rpt)
+  $(final_checks)
 	$(layout_env) $(if $(final_start),FINAL_START=$(final_start)) $(PNR) -exit flow/6_final.tcl > $(LAYOUT_DIR)/logs/6_final.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/logs/6_final.log; exit 1; }
 $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.sdc $(LAYOUT_DIR)/6_final.spef: $(LAYOUT_DIR)/6_final.odb
