@@ -122,7 +122,8 @@ early: $(BUILD)/3_3_detail_place.def
 # everything from a clean checkout to GDS, the project's own checks and the whole sign-off of each
 # level; SIGNOFF_FLAGS=--release for a release
 # The base's layout and views come first, because the final revisions are laid out on its floorplan
-# and the base with ECO 1 is compared with its LEF. Each level is then prepared in turn (model,
+# and the base with ECO 1 is compared with its LEF. The base with ECOs 1 to 3 starts from the base
+# with ECOs 1 and 2's routed layout and views, which that level's preparation builds first. Each level is then prepared in turn (model,
 # layout, views and the project's own checks), and its whole sign-off starts once it is prepared and
 # the previous level's sign-off has ended: one sign-off at a time, since four side by side ran out of
 # the machine's 48 GB. The next level's preparation runs beside each sign-off; the layout keeps
@@ -150,11 +151,18 @@ $(eval $(call level_chain,base_eco3,base_eco2))
 signoff-revision: prepare-revision
 	$(MAKE) signoff-only
 
+# the base with ECOs 1 to 3 has no placement of its own: its change is timed at every corner before
+# and after routing, and its routed netlist is proved equal to its RTL
 prepare-revision:
 	$(MAKE) model
 	$(MAKE) gds final-picture views
 	$(MAKE) check-views check-pins
+ifeq ($(REVISION),base_eco3)
+	$(MAKE) metal-eco
+	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/6_final.v
+else
 	$(MAKE) check-placed
+endif
 	$(MAKE) check-floorplan
 	$(MAKE) check-clocks
 	$(MAKE) xcheck
@@ -165,11 +173,24 @@ prepare-revision:
 signoff-only:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS)
 
-# what every landing runs: the base's bench with mutants and coverage and its flow through
-# placement, then the final's bench and its flow through placement on the base's floorplan, then the bench
-# and model cases of the final revision with ECO 1, of the base with ECO 1 and of the base with ECOs 1 and 2
+# what every landing runs, in four lanes side by side: the base's bench with mutants and coverage,
+# the base's flow through placement with its checks followed by the final's on the base's floorplan,
+# and two lanes for the bench and model cases of the later levels
+# Placement and the sign-off runs keep their thread and job counts, so their results are those of a
+# run on its own, except that the mutants' proofs stop at a CPU time limit and can leave one more
+# survivor on a loaded machine. The benches spend most of their time compiling one large file on a
+# single core, which keeps the lanes at about 15 busy threads. After a failure make starts nothing
+# new, and the lanes already running go on to their end before it exits.
+CI_LEVELS := final eco1 base_eco1 base_eco2 base_eco3
+
 ci:
+	$(MAKE) -j 4 --output-sync=recurse ci-base-bench ci-final-layout $(addprefix ci-bench-,$(CI_LEVELS))
+
+.PHONY: ci-base-bench ci-base-layout ci-final-layout $(addprefix ci-bench-,$(CI_LEVELS))
+ci-base-bench:
 	$(SIGNOFF) run signoff/galium_acq.toml --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/ci_galium_acq
+
+ci-base-layout:
 	$(MAKE) model
 	$(MAKE) place
 	$(MAKE) check-placed
@@ -178,9 +199,8 @@ ci:
 	$(MAKE) early
 	$(MAKE) xcheck
 	$(MAKE) scan-check
-	$(MAKE) final-src
-	$(SIGNOFF) run signoff/galium_acq_final.toml --only lock,design,bench -j $(JOBS) --out build/signoff/ci_galium_acq_final
-	$(MAKE) REVISION=final model
+
+ci-final-layout: ci-base-layout final-src
 	$(MAKE) REVISION=final place
 	$(MAKE) REVISION=final check-placed
 	$(MAKE) REVISION=final check-floorplan
@@ -188,12 +208,15 @@ ci:
 	$(MAKE) REVISION=final early
 	$(MAKE) REVISION=final xcheck
 	$(MAKE) REVISION=final scan-check
-	$(MAKE) eco1-src
-	$(SIGNOFF) run signoff/galium_acq_final_eco1.toml --only lock,design,bench -j $(JOBS) --out build/signoff/ci_galium_acq_final_eco1
-	$(MAKE) REVISION=eco1 model
-	$(MAKE) base-eco1-src
-	$(SIGNOFF) run signoff/galium_acq_eco1.toml --only lock,design,bench -j $(JOBS) --out build/signoff/ci_galium_acq_eco1
-	$(MAKE) REVISION=base_eco1 model
-	$(MAKE) base-eco2-src
-	$(SIGNOFF) run signoff/galium_acq_eco2.toml --only lock,design,bench -j $(JOBS) --out build/signoff/ci_galium_acq_eco2
-	$(MAKE) REVISION=base_eco2 model
+
+# bench and model cases of a later level, once its sources are applied
+define ci_bench
+ci-bench-$(1): $(2)
+	$$(SIGNOFF) run signoff/$(3).toml --only lock,design,bench -j $$(JOBS) --out build/signoff/ci_$(3)
+	$$(MAKE) REVISION=$(1) model
+endef
+$(eval $(call ci_bench,final,final-src,galium_acq_final))
+$(eval $(call ci_bench,eco1,eco1-src,galium_acq_final_eco1))
+$(eval $(call ci_bench,base_eco1,base-eco1-src,galium_acq_eco1))
+$(eval $(call ci_bench,base_eco2,base-eco2-src,galium_acq_eco2))
+$(eval $(call ci_bench,base_eco3,base-eco3-src,galium_acq_eco3))

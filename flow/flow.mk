@@ -196,6 +196,10 @@ ECO_DIR = $(LAYOUT_DIR)/eco
 ECO_CORNERS = slow typ fast
 final_start = $(LAYOUT_DIR)/6_1_metal_eco.odb
 final_checks = $(LAYOUT_DIR)/reports/6_1_timing.rpt $(LAYOUT_DIR)/reports/6_1_unrouted_timing.rpt
+
+# the level has no placement of its own: its checks read the routed DEF, and its chains are the start's
+CHECK_DEF = $(LAYOUT_DIR)/6_final.def
+SCAN_CHAINS = $(ECO_START_DIR)/reports/3_2_scan_chains.rpt
 eco_timing_env = NUM_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) FLOW_DIR=flow FUNC_SDC=$(LAYOUT_SDC)
 
 $(ECO_DIR)/patches.txt: $(call stamps,$(ECO_START_DEF) flow/base_eco3/eco_def.py)
@@ -394,8 +398,9 @@ $(LAYOUT_DIR)/reports/3_3_detail_place.png: $(call stamps,flow/picture.tcl $(LAY
 # floorplan and scan targets, on the last placed DEF unless CHECK_DEF names another
 CHECK_DEF ?= $(LAYOUT_DIR)/3_3_detail_place.def
 
-# the base with ECOs 1 and 2 also holds each lane channel to at most 78 % placed
-CHANNEL_DENSITY_LIMIT ?= $(if $(filter base_eco2,$(REVISION)),0.78)
+# the base with ECOs 1 and 2 also holds each lane channel to at most 78 % placed, and so does the
+# base with ECOs 1 to 3, whose cells are that level's
+CHANNEL_DENSITY_LIMIT ?= $(if $(filter base_eco2 base_eco3,$(REVISION)),0.78)
 
 .PHONY: floorplan global-place place place-report place-picture check-floorplan FORCE
 floorplan: $(LAYOUT_DIR)/2_5_pdn.odb

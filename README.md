@@ -54,7 +54,8 @@ again (`runs/12_release_1_2.rst`).
 | pins and outline against the base | unchanged | | 0 differences | 0 differences | 0 differences | 0 differences | sign-off `frozen`, `make check-pins` |
 | utilization at synthesis, flip-flops at scan size | about 51% base, 55% final | 51.0% | 53.6% | 53.8% | 51.3% | 52.4% | `make utilization` |
 | utilization routed, without fill | | 56.4% | 59.6% | 59.9% | 56.9% | 58.8% | `make utilization` |
-| band density after placement | below about 70% | 62.6% | 66.4% | 67.3% | 62.7% | 68.0% | `make check-floorplan`, release 1.2 run |
+| band density after placement | below about 70% | 62.6% | 66.4% | 67.3% | 62.7% | 65.2% | `make check-floorplan`, release 1.2 run; the base with ECOs 1 and 2 in its layout run (run record Base with ECOs 1 and 2) |
+| band density routed | | 64.8% | 69.6% | | | 68.0% | on the routed DEF: the base and the final in the run record Final revision layout, the base with ECOs 1 and 2 in its layout run; no record gives the two levels with ECO 1 alone |
 | lane channels after placement | at most 78% in the base with ECOs 1 and 2 | | | | | 73.9%, 73.1% | `make check-floorplan` |
 | DRC (main rules), LVS, antennas, routing | clean | clean | clean | clean | clean | clean | sign-off |
 | coverage, lines and branches | 90% | 99.09%, 98.84% | 99.26%, 99.02% | 99.27%, 99.03% | 99.11%, 98.86% | 99.23%, 99.03% | sign-off |
@@ -107,6 +108,10 @@ database: three attempts routed or nearly routed but missed setup by 2.7 to
 cells on the extracted wires after each route: the first left 11 router
 shorts, the second reached setup -0.126 ns and hold +0.022 ns but clock
 insertion 3.087 ns, over the 3.0 ns limit (`runs/14_live_count_checks.rst`).
+Those slacks are the flow's own timing, before routing in the first two
+attempts and on the flow's extraction after routing in the others. That
+extraction has no corner scale on the capacitance, and on the signed-off
+layouts it reads setup about 0.2 to 0.3 ns better than sign-off.
 The level is therefore laid out in full
 on the base's floorplan, as the final revision with ECO 1 is, with the
 base's pins and outline held by its frozen table. Its whole sign-off with
@@ -177,17 +182,27 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs the base's testbench with mutants and coverage through the sign-off
-command, the reference model's cases, the base's flow through placement with
-its own checks, the equivalence check of the placed netlist, the early
-sign-off, the four-state reset check and the scan shift check; then the
-final's bench through the sign-off command, its model cases, and its flow
-through placement on the base's floorplan with the same checks; then the
-bench and model cases of both revisions with ECO 1 and of the base with ECOs 1
-and 2. `.ci/run` passed in 26 minutes (1,573 s) from a clean clone of commit
-`2bd6578` with an empty HOME at the default 8 jobs, beside a whole sign-off
-on the same machine; at `95b62ea`, before ECO 2, it took 1,426 s with the
-machine otherwise idle. `make signoff` rebuilds the five levels
+It runs in four lanes side by side. The first runs the base's testbench with
+mutants and coverage through the sign-off command. The second runs the
+reference model's cases and the base's flow through placement with its own
+checks, the equivalence check of the placed netlist, the early sign-off, the
+four-state reset check and the scan shift check, and then the final's flow
+through placement on the base's floorplan with the same checks. The other two
+run the bench through the sign-off command and the model cases of the final
+revision, both revisions with ECO 1, the base with ECOs 1 and 2 and the base
+with ECOs 1 to 3. Sign-off keeps 8 jobs and the layout 8 threads, and the
+placed databases and figures equal those of the parts run one after another.
+The exception is the analysis that sets mutants aside, which stops at a CPU
+time limit. Beside the other lanes the mutant on the reset of `peak.valid`
+runs out of time and survives instead of being set aside, so 16 of the 20
+control mutants are caught against 17 on an idle machine (the bar is 14).
+`.ci/run` passed in 11 minutes (665 s) under `nice -n 5` from a clean clone
+of `7abc51e` with the changes for the base with ECOs 1 to 3 in place and an
+empty HOME. The load average rose from 2.6 at the start to 14.6 at the end,
+with other work holding about three cores. Before the lanes it took 1,383 s
+at `2f84301` with the machine otherwise idle, and 1,573 s at `2bd6578` beside
+a whole sign-off.
+`make signoff` rebuilds the five levels
 (base, final, final with ECO 1, base with ECO 1, base with ECOs 1 and 2) from a clean checkout to GDS
 and views, runs the project's own checks and the whole sign-off of each. The
 base's layout and views come first. Each level is then prepared in turn
@@ -217,7 +232,7 @@ base with ECO 1) or `REVISION=base_eco2` (the base with ECOs 1 and 2).
 | `make scan-check` | shift through every scan chain |
 | `make latency` | handoff latency by step |
 | `make utilization` | utilization at synthesis and after routing |
-| `make worst-paths` | five worst setup and hold paths of the routed layout |
+| `make worst-paths` | five worst setup and hold paths of the routed layout, on the flow's own extraction, which has no corner scale on the capacitance and so reads setup better than sign-off (about 0.3 ns on the base with ECOs 1 and 2) |
 | `make REVISION=base_eco2 spare-picture` | the spare clusters over the placed base with ECOs 1 and 2 |
 | `make signoff` | full rebuild and sign-off of all five levels |
 | `make REVISION=eco1 eco1-in-place` | the in-place ECO 1 attempt on the final revision's routed database, for its record |
