@@ -261,6 +261,17 @@ $(LAYOUT_DIR)/reports/6_1_unrouted_timing.rpt: $(call stamps,flow/base_eco3/eco_
 .PHONY: metal-eco
 metal-eco: $(final_checks)
 	cat $(final_checks)
+
+# the two spare cells in red and the six nets routed again in cyan, for the run record
+$(LAYOUT_DIR)/reports/6_1_metal_eco.png: $(LAYOUT_DIR)/6_1_metal_eco.def $(ECO_DIR)/nets.txt flow/base_eco1/picture_eco.py
+	{ sed -n 's/^\(gate\|buffer\): \([^ ]*\) .*/cell \2/p' $(LAYOUT_DIR)/reports/6_1_metal_eco.rpt; sed 's/^/net /' $(ECO_DIR)/nets.txt; } \
+	  > $(ECO_DIR)/picture_objects.txt
+	test $$(grep -c '^cell' $(ECO_DIR)/picture_objects.txt) -eq 2
+	python3 flow/base_eco1/picture_eco.py $< $(ECO_DIR)/picture_objects.txt $@ 420 960 1300 1200 1200 \
+	  $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(layout_macros),$(SRAM_DIR)/lef/$(macro).lef)
+
+.PHONY: eco-picture
+eco-picture: $(LAYOUT_DIR)/reports/6_1_metal_eco.png
 endif
 
 ifeq ($(REVISION),base_eco1)
