@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work started,
 again after a second reading of the plan raised five more cases, a third
 time for the final revision's peak interpolation, once each for ECO 1 in
-the final revision and in the base, and once for ECO 2. Each
+the final revision and in the base, once for ECO 2 and once for ECO 3. Each
 row gives the failing case, its severity, the fix, and the testbench run or
 layout run that covers it. Bench runs are named by their plusargs.
 
@@ -286,3 +286,36 @@ ECO 1's bench with ``eco/base-eco2-bench.patch`` applied, whose tenth run is
      - Spare flip-flops are wired like any other scan flip-flop before stitching (clock to ``core_clk``, scan enable to ``scan_en``, reset inactive, data low), stitched into the nearest chain and counted in its length.
      - ``make REVISION=base_eco2 scan-check`` through every chain of the level (12,101 flip-flops, 88 of them spare) and ``make check-floorplan``, which finds every scan flip-flop on a chain
 
+
+Review of ECO 3
+---------------
+
+These findings were raised on the base with ECOs 1 and 2, the chip's
+revision in release 1.3. S1 is fixed in the RTL as ECO 3 and signed off as
+``galium_acq_eco3``. S2 and S4 change only the documents of the chip's
+revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - After a handoff the demodulator reads the replay slowly, as AXI4-Stream allows, and a record far ahead of the sample count starts a coast that ECO 1's lost exit ends in idle at its first test, with no search, before the replay has ended. The start rule looks only at control's idle, so a write of ``MBIST_CTRL`` bit 0 starts a run: ``*_BIST_EN`` rises on the capture macros beside replay reads, which the datasheet forbids, test data goes out as replay beats, and capture's restart at the run's end meets the replay's reads on one bank.
+     - serious
+     - ECO 3: a rise of bit 0 while a replay is active is refused like any other start outside idle and sets the refused flag, decided in control's start decision with the other conditions. Software starts again after the replay's last beat. Truncating the replay instead was not chosen, because it changes the replay's ``replay_tlast`` rule and needs more logic. The change is made in metal only from the spare cells.
+     - the replay rule part of ``test=replay,seed=3``, which writes a start during a held replay after such a coast: on the base with ECOs 1 and 2 the start is accepted and the run fails (10 checks, the first "start during a replay: MBIST_STATUS 00000001, expected 00000004"), and with ECO 3 it passes. The bench shows no read beside the enable change and no test data in the beats, because the coast entry truncates the replay (specification, Memory test start during a replay). The level's sign-off with ``base_layers`` and the layers from Via3 up frozen (``runs/18_base_eco3.rst``)
+   * - S2
+     - In scan shift the stations' registers shift like every other scan flip-flop, so ``*_BIST_EN`` toggles beside memory accesses in every shift cycle, against the datasheet's rule, and the macros' contents are undefined after scan.
+     - moderate
+     - No change to the block. The integration notes state it for both revisions with the memory test, and a memory test after scan begins with a core reset.
+     - the integration notes (Test, Memory test); documents only, no run
+   * - S4
+     - A core reset ends a run at once, possibly in the middle of an access, but the interface document said that ``ENERGY`` reads the test's last pattern after a test until a search writes the words.
+     - minor
+     - The interface document gives the ``ENERGY`` words as undefined after a core reset in the middle of a run until a search writes them, in both revisions with the memory test.
+     - the interface document (Registers); documents only, no run

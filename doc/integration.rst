@@ -2,7 +2,7 @@ Galium-ACQ integration
 ======================
 
 Galium-ACQ is delivered as a hard block with its own supply grid and its pins
-on the die edge. It ships in five revisions that share the outline, the pins
+on the die edge. It ships in six revisions that share the outline, the pins
 and the supply stripes, so the chip and the neighbouring blocks are built
 once against the base and take any of them without change. This manual gives
 what the chip needs to place, supply, clock, constrain and test the block.
@@ -24,12 +24,23 @@ The base with ECOs 1 and 2 adds to the base with ECO 1 a memory test of all
 for a later change in metal only (specification, Memory test and spare
 cells). It has the same outline, pins and grid, and no new pin. With
 the memory test idle it behaves as the base with ECO 1, cycle for cycle.
-Until the interpolation is qualified the chip takes the base with ECOs 1 and
-2 in place of the base with ECO 1. The final revision with ECO 1 has neither
-the memory test nor the spare cells, so ECO 2 must first be carried to it as
-a sign-off level of its own before the chip can take it. That level has not
-been made, so the figures of the final revision with ECO 1 below are those
-of the level without ECO 2.
+
+The base with ECOs 1 to 3 (``galium_acq_eco3``) refuses a memory test start
+while a replay is active, where the base with ECOs 1 and 2 starts a run
+before the replay's last beat (specification, Memory test start during a
+replay). It is the routed layout of the base with ECOs 1 and
+2 changed in metal only, with its spare cells. Every cell stays in place,
+fill included, and the clock tree, outline, pins and grid are unchanged. The
+masks that change from the base with ECOs 1 and 2 are Metal1, Via1, Metal2,
+Via2 and Metal3, and on Metal1 only the landing pads of Via1 cuts. Via3,
+Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 are
+unchanged, so a new run of wafers needs five new masks. Until the
+interpolation is qualified the chip takes the base with ECOs 1 to 3, in
+place of the base with ECO 1 and of the base with ECOs 1 and 2. The final
+revision with ECO 1 has neither the memory test nor the spare cells, so ECOs
+2 and 3 must first be carried to it as a sign-off level of its own before
+the chip can take it. That level has not been made, so the figures of the
+final revision with ECO 1 below are those of the level without ECOs 2 and 3.
 
 .. list-table::
    :header-rows: 1
@@ -40,6 +51,12 @@ of the level without ECO 2.
      - Memory test and spare cells
      - ``core_clk`` insertion, slow corner, registers mean (max)
      - Handoff latency
+   * - base with ECOs 1 to 3
+     - ``galium_acq_eco3``
+     - no
+     - yes
+     - 2.254 ns (2.768 ns)
+     - 70 cycles
    * - base with ECOs 1 and 2
      - ``galium_acq_eco2``
      - no
@@ -60,11 +77,16 @@ of the level without ECO 2.
      - 94 cycles
 
 The insertion delays come from each level's views (Clocks). The base with
+ECOs 1 to 3 keeps the clock tree of the base with ECOs 1 and 2, and
+``make check-clocks`` reads the same arrivals on both. The base with
 ECOs 1 and 2 reaches its registers 199 ps earlier at the mean than the base
 with ECO 1, and the final revision with ECO 1 78 ps later, so the chip's
-clock tree must be balanced to the revision that it takes. No revision after
-the base was made in place on its predecessor's routed layout. Each is laid
-out in full on the base's floorplan, with the base's outline, pins and grid.
+clock tree must be balanced to the revision that it takes. No revision from
+the final revision to the base with ECOs 1 and 2 was made in place on its
+predecessor's routed layout. Each is laid out in full on the base's
+floorplan, with the base's outline, pins and grid. The base with ECOs 1 to 3
+is the one change made in place, in metal only on the routed layout of the
+base with ECOs 1 and 2.
 
 Outline and pins
 ----------------
@@ -115,10 +137,13 @@ shape) and the outline, and fails on any difference.
 Spare cells
 ~~~~~~~~~~~
 
-The base with ECOs 1 and 2 carries 1,056 spare cells in 44 clusters for a
-later change in metal only, and the other revisions have none. Each cluster
-holds 18 spare cells and the six tie cells that hold their inputs, in four
-rows of 27.84 x 15.12 um (391.91 um2).
+The base with ECOs 1 and 2 carries 1,056 spare cells in 44 clusters for
+later changes in metal only, and the base with ECOs 1 to 3 carries the same
+cells. The other revisions have none. ECO 3 takes some of the spare gates
+(specification, Memory test start during a replay) and no spare flip-flop,
+so the chains of the base with ECOs 1 to 3 are those of the base with ECOs 1
+and 2. Each cluster holds 18 spare cells and the six tie cells that hold
+their inputs, in four rows of 27.84 x 15.12 um (391.91 um2).
 
 .. list-table::
    :header-rows: 1
@@ -533,22 +558,24 @@ Memory test
 
 The block contains 14 SRAM macros: eight RM_IHPSG13_2P_256x32_c2_bm_bist
 (energy), four RM_IHPSG13_1P_256x32_c2_bm_bist (capture) and two
-RM_IHPSG13_1P_256x64_c2_bm_bist (snapshot). In the base with ECOs 1 and 2 a
-controller inside the block runs March C- over all 14 at once through their
-BIST inputs, at speed on ``core_clk``. No BIST port of a macro reaches a pin.
-The chip's test program starts the test and reads its result over the
-register ring through ``MBIST_CTRL`` (0x0020) and ``MBIST_STATUS`` (0x0021),
-as given in the interface document (Registers). The test runs in the
-functional mode (``test_mode`` and ``scan_en`` low, both clocks at their
-functional periods), so its timing is that signed off in ``func``.
+RM_IHPSG13_1P_256x64_c2_bm_bist (snapshot). In the base with ECOs 1 and 2
+and the base with ECOs 1 to 3 a controller inside the block runs March C-
+over all 14 at once through their BIST inputs, at speed on ``core_clk``. No
+BIST port of a macro reaches a pin. The chip's test program starts the test
+and reads its result over the register ring through ``MBIST_CTRL`` (0x0020)
+and ``MBIST_STATUS`` (0x0021), as given in the interface document
+(Registers). The test runs in the functional mode (``test_mode`` and
+``scan_en`` low, both clocks at their functional periods), so its timing is
+that signed off in ``func``.
 
 A run starts when bit 0 of ``MBIST_CTRL`` rises while the engine is idle.
 The engine leaves idle only on a locked measurement record, so the test
 program should start the test after a core reset and send no locked record
 until the test has finished. A rise starts no run and sets the refused bit
 when the engine is not idle, when a run is busy, or in the cycle in which a
-locked record taken in idle starts tracking. A second write of 1 is no rise
-and has no effect. The test program runs the test as follows:
+locked record taken in idle starts tracking. In the base with ECOs 1 to 3 a
+rise while a replay is active is refused as well. A second write of 1 is no
+rise and has no effect. The test program runs the test as follows:
 
 #. Write 1 to ``MBIST_CTRL``, after writing 0 if bit 0 is already high.
 #. Read ``MBIST_STATUS`` until done (bit 1) or refused (bit 2) is set. Busy
@@ -561,6 +588,21 @@ After a refused start the program writes 0, brings the engine to idle (a
 core reset does) and starts again. Done, refused and the fail bits hold until
 bit 0 is written low or the core is reset, and the fail bits read zero until
 done is set.
+
+A replay is active from the cycle after ``handoff_valid`` until its beat with
+``replay_tlast`` is accepted, and a core reset ends it. A demodulator may read
+it slowly, and the engine can be back in idle before the last beat. In the
+base with ECOs 1 to 3 a start in that time is refused, and the program waits
+for the replay's last beat, with ``replay_tlast`` accepted, then writes 0 and
+1 again. In the base with ECOs 1 and 2 such a start begins a run before the
+replay has ended, so there the program must never start a test before the
+replay's last beat.
+
+In scan shift the stations' registers shift like every other scan flip-flop.
+In both revisions with the memory test ``*_BIST_EN`` therefore toggles beside
+memory accesses in every shift cycle, against the datasheet's rule, and the
+macros' contents are undefined after scan. A memory test after scan begins
+with a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -727,8 +769,8 @@ Known limitations and open items
   arrays cannot be tested by a memory BIST, because their BIST inputs are
   tied off (Memory test).
 - The final revision with ECO 1 has neither the memory test nor the spare
-  cells. ECO 2 must be carried to it as a sign-off level of its own before
-  the chip can take it with the interpolation.
+  cells. ECOs 2 and 3 must be carried to it as a sign-off level of its own
+  before the chip can take it with the interpolation.
 - The TopMetal2 straps are an assumption until chip integration places its
   grid. Straps at another pitch or position need a new IR analysis.
 - Density was not checked at the block's sign-off. TopMetal1 covers 5.7% of

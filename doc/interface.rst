@@ -14,7 +14,10 @@ and the base revision with ECO 1 (signed off as ``galium_acq_eco1``). Where
 their behaviour differs the revision is named. The final revision without
 qualification means release 1.0 and ECO 1 alike, the base revision without
 qualification means the base as released, and ECO 1 without a revision
-holds for both revisions that carry it.
+holds for both revisions that carry it. The base revision with ECOs 1 and 2
+(``galium_acq_eco2``) and the base revision with ECOs 1 to 3
+(``galium_acq_eco3``) add a memory test with two registers, and their ports
+are those of the other revisions (Registers).
 
 Ports
 -----
@@ -476,7 +479,7 @@ timeout follows the register at once in every revision.
      - ``MBIST_CTRL``
      - RW
      - 0
-     - 0 run: a rise while the engine is idle starts the memory test (ECO 2); bits 31:1 read zero
+     - 0 run: a rise while the engine is idle, and with ECO 3 no replay is active, starts the memory test (ECO 2); bits 31:1 read zero
    * - 0x0021
      - ``MBIST_STATUS``
      - RO
@@ -488,9 +491,9 @@ timeout follows the register at once in every revision.
      -
      - summed energy of bin = address bits 10:8 at offset = address bits 7:0, as left by the last search
 
-The memory test registers exist only in the base revision with ECOs 1 and
-2. The other revisions refuse both addresses as unmapped. The fail bits of
-``MBIST_STATUS`` follow the macros in this order:
+The memory test registers exist only in the base revisions with ECOs 1 and 2
+and with ECOs 1 to 3. The other revisions refuse both addresses as unmapped.
+The fail bits of ``MBIST_STATUS`` follow the macros in this order:
 
 .. list-table::
    :header-rows: 1
@@ -506,12 +509,24 @@ The memory test registers exist only in the base revision with ECOs 1 and
    * - 29
      - snapshot, high half
 
-While a memory test is busy, a read of ``ENERGY`` answers failed, and after
-the test it reads the test's last pattern (0xAAAAAAAA at even offsets,
-0x55555555 at odd ones) until a search writes the words. Done, refused and
-the fail bits hold until bit 0 of ``MBIST_CTRL`` is written low, and read
-zero while it is low. The fail bits read zero until done is set. A core reset ends a test at once and clears
-``MBIST_CTRL`` and the results, and a ring reset leaves a test going.
+A test starts when bit 0 of ``MBIST_CTRL`` rises while the engine is idle,
+and a rise that starts no test sets refused. In the base revision with ECOs
+1 to 3 a rise while a replay is active is refused in the same way. The
+replay is active from the cycle after ``handoff_valid`` until its beat with
+``replay_tlast`` is accepted. Software waits for that beat and then writes
+bit 0 low and high again. In the base revision with ECOs 1 and 2 a rise
+during a replay starts a test when the engine is back in idle, so there
+software must not start a test until the replay's last beat.
+
+While a memory test is busy, a read of ``ENERGY`` answers failed. After a
+test that ends as timed it reads the test's last pattern (0xAAAAAAAA at even
+offsets, 0x55555555 at odd ones) until a search writes the words. Done,
+refused and the fail bits hold until bit 0 of ``MBIST_CTRL`` is written low,
+and read zero while it is low. The fail bits read zero until done is set. A
+core reset ends a test at once, possibly in the middle of an access, and
+clears ``MBIST_CTRL`` and the results. After a core reset in the middle of a
+test the ``ENERGY`` words are undefined until a search writes them, in both
+revisions with the memory test. A ring reset leaves a test going.
 
 Shared resources
 ----------------
@@ -533,7 +548,7 @@ follows.
      - never meet, because offsets advance by one per scored sample and the read is one offset ahead
    * - capture memory bank
      - capture write and replay read
-     - never meet, because capture is stopped from the freeze until the replay's last beat, and a truncated replay needs no further read
+     - never meet, because capture is stopped from the freeze until the replay's last beat, and a truncated replay needs no further read; in the base revision with ECOs 1 and 2 a memory test started during a truncated replay restarts capture at its end before the replay's last beat, and ECO 3 refuses that start
    * - predictor
      - a record in tracking and a coast entry by timeout in the same cycle
      - the record is taken first and the timeout count restarts with it

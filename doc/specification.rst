@@ -30,7 +30,11 @@ qualification, the text holds for release 1.0 and for ECO 1 alike. The base
 revision without qualification is the base as released, without ECO 1, and
 ECO 1 without a revision holds for both revisions that carry it. ECO 2 adds a
 memory test and spare cells to the base revision with ECO 1, which is signed
-off with both as ``galium_acq_eco2`` (Memory test and spare cells).
+off with both as ``galium_acq_eco2`` (Memory test and spare cells). ECO 3
+refuses a memory test start while a replay is active. It is made in metal
+only on the layout of the base revision with ECOs 1 and 2, from its spare
+cells, and the result is signed off as ``galium_acq_eco3`` (Memory test start
+during a replay).
 
 Operation
 ---------
@@ -659,7 +663,9 @@ that sample is the first of a pair, so the replay ends exactly with that
 sample. It restarts at once after a search without detection and after the
 last beat of a replay. Because capture is frozen during a replay, a capture
 write and a replay read never meet on one bank. The replay holds two beats in
-registers, so a truncation needs no further memory read.
+registers, so a truncation needs no further memory read. In the base revision
+with ECOs 1 and 2 a memory test started during a replay breaks this rule,
+which ECO 3 removes (Memory test start during a replay).
 
 Register ring
 -------------
@@ -996,12 +1002,15 @@ Start rules and the engine during a run
 
 Bit 0 of ``MBIST_CTRL`` is a level. A run starts when the bit rises while
 the engine is idle: control in idle, leaving idle in no cycle, and no run
-busy. The start and control's exit from idle are decided in one place, the
-control unit. A locked measurement record taken in idle issues the
-predictor's initialisation and leaves idle in one cycle, so a rise in that
-cycle is refused. A rise while the engine is not idle, or while a run is
-busy, starts no run and sets the refused flag. A repeated write of the same
-value has no second effect, as for every register.
+busy. With ECO 3 no replay may be active either. The start and control's
+exit from idle are decided in one place, the control unit. A locked
+measurement record taken in idle issues the predictor's initialisation and
+leaves idle in one cycle, so a rise in that cycle is refused. A rise while
+the engine is not idle, or while a run is busy, starts no run and sets the
+refused flag. With ECO 3 a rise while a replay is active is refused in the
+same way. In the base revision with ECOs 1 and 2 such a rise starts a run
+when control is idle (Memory test start during a replay). A repeated write
+of the same value has no second effect, as for every register.
 
 While a run is busy the engine stays idle. Control stays in idle and issues
 no predictor command, measurement records are accepted and dropped, samples
@@ -1131,6 +1140,127 @@ global routing beside the pair.
 
 The floorplan check holds each lane channel at or below 78% placed for this
 level.
+
+Memory test start during a replay (ECO 3)
+-----------------------------------------
+
+ECO 3 changes one start condition of the memory test in the base revision
+with ECOs 1 and 2, and the result is signed off as ``galium_acq_eco3``. A rise
+of bit 0 of ``MBIST_CTRL`` while a replay is active is refused like any other
+start outside idle: no run starts and the refused flag of ``MBIST_STATUS`` is
+set. A replay is active from its start, in the cycle after
+``handoff_valid``, until its beat with ``replay_tlast`` is accepted, and a
+core reset ends it at once. The condition is one more term of the start
+decision in the control unit, beside control's idle and the busy run, so the
+start and every refusal are still decided in one place. Assertions hold that
+no start is accepted while a replay is active and that no run is busy
+during a replay. Software that was refused during a replay writes bit 0 low
+and then high again after the replay's last beat. The level adds no pin and
+no register, and in ``func`` its function is that of the base revision with
+ECOs 1 and 2, cycle for cycle, except for a start written during a replay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State at the rise of bit 0
+     - Base with ECOs 1 and 2
+     - Base with ECOs 1 to 3
+   * - engine idle, no replay active
+     - run starts
+     - run starts
+   * - control idle, a replay active
+     - run starts
+     - refused
+   * - control not idle or leaving idle, or a run busy
+     - refused
+     - refused
+
+Reasons
+~~~~~~~
+
+After a handoff the demodulator may read the replay slowly, as
+AXI4-Stream allows. A measurement record far ahead of the sample count then
+starts a coast that ECO 1's lost exit ends in idle at its first test, with
+no search, so control is idle while the replay is still active. The start
+rule of ECO 2 looks only at control's idle, so in the base revision with
+ECOs 1 and 2 a write of bit 0 then starts a run while the replay still owes
+its last beats, and the run restarts capture at its end before the replay's
+last beat is taken. The plan expected the run's ``*_BIST_EN`` to rise beside
+replay reads, test data to go out as replay beats and capture's restart to
+meet replay reads on one bank. The bench case for this sequence shows none
+of these, because the coast entry truncates the replay and a truncated
+replay reads no more memory (it sends only the beats held in its
+registers). It fails on the base revision with ECOs 1 and 2 because the
+start is accepted where the rule refuses it.
+
+Truncating the replay at the start was not chosen, because it changes the
+rule by which ``replay_tlast`` is sent and needs more logic than one term of
+the start decision.
+
+Change in metal only
+~~~~~~~~~~~~~~~~~~~~
+
+ECO 3 is made in metal only on the routed and filled layout of the base
+revision with ECOs 1 and 2, from its spare cells. Every cell, fill included,
+stays where it is, and so do the clock tree, ports, pins and outline.
+Sign-off's frozen check compares the layout with the routed layout of the
+base revision with ECOs 1 and 2 and holds its base layers, ports, pins, pin
+order, outline and clock tree.
+
+The new logic takes spare gates of the clusters nearest to the nets that it
+joins, found by a query of the layout. The inputs of each gate taken are
+cut from the cluster's tie nets in metal before the gate is wired in. The
+equivalence check compares the netlist of the changed layout with the base
+RTL with ECOs 1 to 3, synthesized again.
+
+Timing is read at every corner on parasitics extracted from the changed
+layout and scaled by corner as sign-off scales them: the capacitance by 1.12
+at the slow corner and by 0.88 at the fast one, the resistance nominal. It is
+read once before the changed nets are routed, with those nets on the
+placement estimate at the same scales, and once after. The flow's own
+extraction has no corner scale on the capacitance and reads setup better
+than sign-off, so it is not used for the change.
+
+The query follows the start decision from the rise register of
+``MBIST_CTRL`` through its NAND3 and NOR2 to the one net that carries the
+start, which a single inverter fans out to the controller, the refused flag
+and the kept flag. A spare MUX2 is put between that net and the inverter, so
+every reader of the start, the refused flag among them, sees the new rule.
+Replay idle is the output of the inverter beside capture's ``replay_active``
+register, about 600 um west of the gate, so a spare buffer beside that
+inverter drives the long wire. Two spare cells are used and no flip-flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare cell used
+     - Kind
+     - Function taken
+   * - ``spare_38_mux2_2_1``
+     - ``sg13g2_mux2_2``
+     - start gate: ``S`` replay idle, ``A1`` the start decision, ``A0`` left
+       on its tie low; ``X`` drives the start inverter
+   * - ``spare_35_buf_4_0``
+     - ``sg13g2_buf_4``
+     - replay idle buffer: from the inverter after ``replay_active`` to the
+       gate's select
+
+The six nets routed again are the start decision, replay idle, the two new
+nets (``eco3_mbist_start`` and ``eco3_replay_idle``) and the two tie nets
+that the used inputs leave. They are routed on Metal2 and Metal3 only, with
+every other net held as fixed shapes, so the change alters Metal1 (only the
+landing pads of the new and removed Via1 cuts), Via1, Metal2, Via2 and
+Metal3. Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2
+are unchanged, and the frozen check holds each of them.
+
+The start path had 1.211 ns of setup slack at the slow corner before the
+change. The placement estimate of the changed nets gave 1.105 ns and the
+routed wires 0.551 ns, because the start now runs to the gate about 120 um
+away and back. Hold through the gate is 1.587 ns at the slow corner and
+0.527 ns at the fast one. The level's worst slacks at every corner are those
+of the base revision with ECOs 1 and 2 (setup 0.057 ns and hold 0.010 ns at
+the slow corner, hold 0.049 ns typical and 0.018 ns fast), on paths that the
+change does not touch.
 
 Size
 ----

@@ -137,7 +137,11 @@ pins over the limit are new registers hung on leaves far from them. The
 frozen and parasitics errors come from a naming fault of the stage (its read
 buffers take the same name as their nets), which a next attempt would
 correct, but it would not change the timing. Worst paths of the flow's own
-timing, before (the final revision as released) and after (attempt 7):
+timing, before (the final revision as released) and after (attempt 7). The
+flow's extraction has no corner scale on the capacitance, so its slacks are
+not sign-off's: on the final revision it reads setup about 0.2 ns better
+(final revision layout record), and on attempt 7 it reads -3.358 ns where
+sign-off reads -3.313 ns.
 
 .. code-block:: text
 
@@ -236,7 +240,9 @@ The only failure is ``record``: ``runs/signoff.csv`` has no row for this level
 yet, which a run with ``--record`` writes.
 
 Worst paths of the flow's own timing on the ECO level (``make REVISION=eco1
-worst-paths``), against the final revision's above:
+worst-paths``), against the final revision's above. They are read on the
+flow's extraction, without sign-off's corner scale on the capacitance, and
+sign-off's worst setup slack of the level is +0.197 ns:
 
 .. code-block:: text
 

@@ -149,7 +149,10 @@ beside the predictor's busiest rows. A compact group there overflows the
 router, and a spread group leaves each gate of the 24-bit sum driving a long
 wire. Repair with every start cell held found nothing to size.
 
-Extracted timing of attempt 3 (setup at the slow corner, hold at the fast one):
+Extracted timing of attempt 3 (setup at the slow corner, hold at the fast
+one), on the flow's extraction, which has no corner scale on the
+capacitance, so these are not sign-off's slacks. The attempt was not signed
+off:
 
 .. code-block:: text
 
@@ -220,7 +223,9 @@ The project's own checks:
    utilization          synthesized 51.3 %, routed 56.9 %
 
 Worst paths of the flow's own timing (``make worst-paths``), the base as
-released and the base with ECO 1:
+released and the base with ECO 1. The flow's extraction has no corner scale
+on the capacitance, so these read setup better than sign-off, whose worst
+slacks are +0.149 ns and +0.122 ns:
 
 .. code-block:: text
 

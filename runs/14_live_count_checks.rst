@@ -226,6 +226,10 @@ Run at 8 threads (``make REVISION=base_eco1 THREADS=8 base-eco1-in-place``,
      - +0.022 ns
      - +0.329 ns
 
+The rounds are timed on the flow's extraction, which has no corner scale on
+the capacitance, so their slacks are not sign-off's. No round was signed
+off.
+
 After round 4 three endpoints miss setup: ``predictor.coast_ahead``
 (-0.126 ns), ``predictor.operand_b[4]`` (-0.086 ns) and
 ``predictor.coast_count[22]`` (-0.065 ns). The stage ends there, after its

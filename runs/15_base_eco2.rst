@@ -171,6 +171,10 @@ and hold at the BIST inputs is met by repair and signed off.
      - 309 pins, 0 differences
      - ``make check-pins``
 
+The flow's last report reads the flow's own extraction, which has no corner
+scale on the capacitance, so its setup slack is about 0.2 ns better than
+sign-off's +0.118 ns below.
+
 ``make check-views`` fails: timed from the hand-off views, the functional
 mode at the slow corner has hold -0.011 ns (setup +0.118 ns). The typical and
 fast corners pass (hold +0.032 and +0.017 ns).

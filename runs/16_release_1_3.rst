@@ -73,10 +73,16 @@ It took 49 minutes (``Elapsed (wall clock) time: 48:54``). Every figure
 equals the recorded run's, as the ``record`` check compares them.
 
 Release 1.3 is commit ``2bd6578``, tagged ``v1.3``. Its five levels passed
-with the release bars: the four earlier ones in the run above at
-``d6d7b7a`` and the base with ECOs 1 and 2 at ``2bd6578``. ``signoff/pending``
-is gone. The earlier tag ``v1.3`` on ``5171e1c``, where the new level had
-not passed, was moved.
+with the release bars, signed off at two commits: the four earlier ones in
+the run above at ``d6d7b7a``, and the base with ECOs 1 and 2 on a clone whose
+layouts were built at ``30046d9`` and which was fast-forwarded to
+``2bd6578`` before its sign-off ran. ``signoff/pending`` is gone.
+
+The tag ``v1.3`` was first set on ``5171e1c``, where the new level still
+failed its sign-off on 9 hold endpoints at the slow corner. It was moved to
+``2bd6578`` after that level's release run passed. A release tag is set
+once, after its release run passes, and is not moved, and release 1.4
+follows that rule.
 
 CI passed from a clean clone of commit ``2bd6578`` with an empty HOME in
 1,573 s, beside the level's release run, and from one of ``2f84301`` in

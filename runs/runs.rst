@@ -4,7 +4,10 @@ Runs
 One row per run that decided something. Slack is at the slow corner in
 ``func`` unless a column says otherwise; placement figures use estimated
 wires and ideal clocks. Utilization is cell area over the core area outside
-the macros, as the specification defines it, from ``make utilization``.
+the macros, as the specification defines it, from ``make utilization``. The
+figure marked (flow) and those of the in-place attempts of the base with
+ECO 1 after routing are the flow's own timing, whose extraction has no
+corner scale on the capacitance, so they are not sign-off's slacks.
 
 .. list-table::
    :header-rows: 1
