@@ -152,13 +152,15 @@ signoff-revision: prepare-revision
 	$(MAKE) signoff-only
 
 # the base with ECOs 1 to 3 has no placement of its own: its change is timed at every corner before
-# and after routing, and its routed netlist is proved equal to its RTL
+# and after routing, and its routed netlist is proved equal to its RTL synthesized again, which its
+# layout does not otherwise need
 prepare-revision:
 	$(MAKE) model
 	$(MAKE) gds final-picture views
 	$(MAKE) check-views check-pins
 ifeq ($(REVISION),base_eco3)
 	$(MAKE) metal-eco
+	$(MAKE) synth
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/6_final.v
 else
 	$(MAKE) check-placed
