@@ -327,3 +327,12 @@ corner scale on the capacitance, so they are not sign-off's slacks.
      - 0
      - 52.4% synthesized, 58.8% routed
      - 17_base_eco2_eco
+   * - base with ECOs 1 to 3, metal-only ECO 3 on the routed base with ECOs 1 and 2
+     - the whole sign-off from a clean clone: SIGNOFF PASS
+     - +0.057 (start path +0.551)
+     - 0
+     - +0.010 (slow), sign-off
+     - only the six changed nets routed, 0 router markers
+     - 0
+     - 52.4% synthesized, 58.8% routed
+     - 18_base_eco3

@@ -45,6 +45,22 @@ galium_acq_eco2,setup_slack_ns,0.056666
 galium_acq_eco2,synth_cells,57357
 galium_acq_eco2,timed_endpoints,58874
 galium_acq_eco2,wire_length_um,5.51447e+06
+galium_acq_eco3,bench_handoff_cycles,70
+galium_acq_eco3,bench_mbist_detected_pct,100
+galium_acq_eco3,bench_sample_rate_msps,136.986
+galium_acq_eco3,cell_area_um2,1.33762e+06
+galium_acq_eco3,core_area_um2,3.43067e+06
+galium_acq_eco3,die_area_um2,3.51307e+06
+galium_acq_eco3,excepted_endpoints,9050
+galium_acq_eco3,exceptions,16
+galium_acq_eco3,hold_slack_ns,0.010056
+galium_acq_eco3,max_delays_ns,65.3
+galium_acq_eco3,period_ns,7.3
+galium_acq_eco3,power_mw,44.4741
+galium_acq_eco3,setup_slack_ns,0.056666
+galium_acq_eco3,synth_cells,57384
+galium_acq_eco3,timed_endpoints,58874
+galium_acq_eco3,wire_length_um,5.51555e+06
 galium_acq_final,bench_handoff_cycles,94
 galium_acq_final,bench_sample_rate_msps,136.986
 galium_acq_final,cell_area_um2,1.35697e+06

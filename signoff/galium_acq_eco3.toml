@@ -13,7 +13,8 @@ gds = "build/galium_acq_eco3/6_final.gds"
 
 # ECO 3 changes only wires and vias of the base with ECOs 1 and 2: every cell, fill included, stays
 # where it is, with the ports, pins, outline and clock tree, and the layers above those the change
-# uses are held wire for wire
+# uses are held wire for wire; the two spare cells that it takes keep their names and places, so
+# no exception is listed
 [frozen]
 start = "build/galium_acq_eco2/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]

@@ -10,7 +10,7 @@ derotator, sends a handoff record and replays the captured samples to the
 demodulator.
 
 The block is one flat design, `galium_acq`, in IHP SG13G2 at 137 MHz, with
-14 SRAM macros. It ships in five revisions with the same outline, pins and
+14 SRAM macros. It ships in six revisions with the same outline, pins and
 supply grid. The base is the first. The final revision adds three-point
 interpolation of the detected peak over the bins and offsets beside it and
 hands 12-bit fractional corrections to the predictor and the handoff record.
@@ -24,48 +24,59 @@ the interpolation is qualified, and then the final revision with ECO 1
 late-window hazard (specification, Coast entry). ECO 2 adds an at-speed
 memory test of all 14 macros, started and read through the register ring,
 and 44 clusters of spare cells to the base with ECO 1 (`galium_acq_eco2`,
-`REVISION=base_eco2`), with no new pin.
+`REVISION=base_eco2`), with no new pin. ECO 3 refuses a memory test start
+while a replay is active (`galium_acq_eco3`, `REVISION=base_eco3`). It is
+made in metal only on the routed layout of the base with ECOs 1 and 2, with
+two of its spare cells, and changes the Metal1, Via1, Metal2, Via2 and
+Metal3 masks; every cell, fill included, and every layer from Via3 up stay
+as they are. Until the interpolation is qualified the chip takes the base
+with ECOs 1 to 3.
 
 ![Routed layout of the base with ECOs 1 and 2](doc/images/galium_acq_eco2_routed.png)
+
+The picture is the routed base with ECOs 1 and 2. The base with ECOs 1 to 3
+differs from it in six nets on Metal2 and Metal3
+(`doc/images/galium_acq_eco3_metal_eco.png`, `runs/18_base_eco3.rst`).
 
 ## Targets and results
 
 Figures are from the whole sign-off run of each level that wrote its row of
 `runs/signoff.csv` (base and final: `runs/07_final_signoff.rst`; final with
 ECO 1: `runs/09_eco1.rst`; base with ECO 1: `runs/11_base_eco1.rst`; base
-with ECOs 1 and 2: `runs/17_base_eco2_eco.rst`) unless the last column names
+with ECOs 1 and 2: `runs/17_base_eco2_eco.rst`; base with ECOs 1 to 3:
+`runs/18_base_eco3.rst`) unless the last column names
 another run. The release 1.2 run read every figure of the first four levels
 again (`runs/12_release_1_2.rst`).
 
-| Target | Limit | Base | Final | Final with ECO 1 | Base with ECO 1 | Base with ECOs 1 and 2 | Run |
-|---|---|---|---|---|---|---|---|
-| layout built from commit | | `6025967` | `6025967` | `99fd503` | `8add28d` | `add5179` | later commits change no layout input of the level |
-| setup slack, `core_clk` 7.30 ns, slow corner, both modes | >= 0 | +0.149 ns | +0.056 ns | +0.197 ns | +0.122 ns | +0.057 ns | sign-off |
-| hold slack, fast corner, both modes | >= 0 | +0.031 ns | +0.016 ns | +0.012 ns | +0.049 ns | +0.018 ns (slow corner +0.010 ns) | sign-off |
-| throughput | 136.9 samples per us | 136.99 | 136.99 | 136.99 | 136.99 | 136.99 | bench `test=workload,seed=1` |
-| handoff latency | at most 112 cycles | 70 | 94 | 94 | 70 | 70 | bench `test=workload,seed=1` |
-| memory test faults found | 100% | | | | | 100% (98 of 98) | bench `test=mbist,seed=10` |
-| clock insertion delay, slow corner | at most 3.0 ns | 2.860 ns | 2.922 ns | 2.953 ns | 2.891 ns | 2.842 ns | `make check-clocks` |
-| macro clock lead over their registers | at least 0.7 ns | 1.003 ns | 0.977 ns | 0.934 ns | 0.990 ns | 1.002 ns, BIST clock pins included | `make check-clocks` |
-| static IR drop per rail, at the assumed TopMetal2 crossings | 3% | 0.149% | 0.111% | 0.111% | 0.160% | 0.111% | sign-off |
-| power at the workload | | 41.3 mW | 45.1 mW | 45.7 mW | 41.3 mW | 44.5 mW | sign-off |
-| power and IR drop of a memory test run | 3% | | | | | 124.4 mW, 0.134% | sign-off `power` and `ir`, `signoff/galium_acq_eco2_mbist_power.toml` |
-| outline (die area) | 3,512,000 to 3,514,000 um2 | 3,513,067 um2 | 3,513,067 um2 | 3,513,067 um2 | 3,513,067 um2 | 3,513,067 um2 | sign-off goal |
-| pins and outline against the base | unchanged | | 0 differences | 0 differences | 0 differences | 0 differences | sign-off `frozen`, `make check-pins` |
-| utilization at synthesis, flip-flops at scan size | about 51% base, 55% final | 51.0% | 53.6% | 53.8% | 51.3% | 52.4% | `make utilization` |
-| utilization routed, without fill | | 56.4% | 59.6% | 59.9% | 56.9% | 58.8% | `make utilization` |
-| band density after placement | below about 70% | 62.6% | 66.4% | 67.3% | 62.7% | 65.2% | `make check-floorplan`, release 1.2 run; the base with ECOs 1 and 2 in its layout run (run record Base with ECOs 1 and 2) |
-| band density routed | | 64.8% | 69.6% | | | 68.0% | on the routed DEF: the base and the final in the run record Final revision layout, the base with ECOs 1 and 2 in its layout run; no record gives the two levels with ECO 1 alone |
-| lane channels after placement | at most 78% in the base with ECOs 1 and 2 | | | | | 73.9%, 73.1% | `make check-floorplan` |
-| DRC (main rules), LVS, antennas, routing | clean | clean | clean | clean | clean | clean | sign-off |
-| coverage, lines and branches | 90% | 99.09%, 98.84% | 99.26%, 99.02% | 99.27%, 99.03% | 99.11%, 98.86% | 99.23%, 99.03% | sign-off |
-| mutants, all and control | 85%, 70% | 28 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 28 of 30, 16 of 20 | 28 of 30, 17 of 20 | release 1.1 run (`runs/10_release_1_1.rst`) for the first three; the base reads 16 of 20 control in a run where sign-off does not set mutant 108 aside, as in the base with ECO 1's recorded run (`runs/11_base_eco1.rst`) |
+| Target | Limit | Base | Final | Final with ECO 1 | Base with ECO 1 | Base with ECOs 1 and 2 | Base with ECOs 1 to 3 | Run |
+|---|---|---|---|---|---|---|---|---|
+| layout built from commit | | `6025967` | `6025967` | `99fd503` | `8add28d` | `add5179` | `02cbebf` | later commits change no layout input of the level |
+| setup slack, `core_clk` 7.30 ns, slow corner, both modes | >= 0 | +0.149 ns | +0.056 ns | +0.197 ns | +0.122 ns | +0.057 ns | +0.057 ns | sign-off |
+| hold slack, fast corner, both modes | >= 0 | +0.031 ns | +0.016 ns | +0.012 ns | +0.049 ns | +0.018 ns (slow corner +0.010 ns) | +0.018 ns (slow corner +0.010 ns) | sign-off |
+| throughput | 136.9 samples per us | 136.99 | 136.99 | 136.99 | 136.99 | 136.99 | 136.99 | bench `test=workload,seed=1` |
+| handoff latency | at most 112 cycles | 70 | 94 | 94 | 70 | 70 | 70 | bench `test=workload,seed=1` |
+| memory test faults found | 100% | | | | | 100% (98 of 98) | 100% (98 of 98) | bench `test=mbist,seed=10` |
+| clock insertion delay, slow corner | at most 3.0 ns | 2.860 ns | 2.922 ns | 2.953 ns | 2.891 ns | 2.842 ns | 2.842 ns | `make check-clocks` |
+| macro clock lead over their registers | at least 0.7 ns | 1.003 ns | 0.977 ns | 0.934 ns | 0.990 ns | 1.002 ns, BIST clock pins included | 1.002 ns, BIST clock pins included | `make check-clocks` |
+| static IR drop per rail, at the assumed TopMetal2 crossings | 3% | 0.149% | 0.111% | 0.111% | 0.160% | 0.111% | 0.111% | sign-off |
+| power at the workload | | 41.3 mW | 45.1 mW | 45.7 mW | 41.3 mW | 44.5 mW | 44.5 mW | sign-off |
+| power and IR drop of a memory test run | 3% | | | | | 124.4 mW, 0.134% |  | sign-off `power` and `ir`, `signoff/galium_acq_eco2_mbist_power.toml` |
+| outline (die area) | 3,512,000 to 3,514,000 um2 | 3,513,067 um2 | 3,513,067 um2 | 3,513,067 um2 | 3,513,067 um2 | 3,513,067 um2 | 3,513,067 um2 | sign-off goal |
+| pins and outline against the base | unchanged | | 0 differences | 0 differences | 0 differences | 0 differences | 0 differences | sign-off `frozen`, `make check-pins` |
+| utilization at synthesis, flip-flops at scan size | about 51% base, 55% final | 51.0% | 53.6% | 53.8% | 51.3% | 52.4% | 52.4% | `make utilization` |
+| utilization routed, without fill | | 56.4% | 59.6% | 59.9% | 56.9% | 58.8% | 58.8% | `make utilization` |
+| band density after placement | below about 70% | 62.6% | 66.4% | 67.3% | 62.7% | 65.2% | 65.2% (cells of the base with ECOs 1 and 2) | `make check-floorplan`, release 1.2 run; the base with ECOs 1 and 2 in its layout run (run record Base with ECOs 1 and 2) |
+| band density routed | | 64.8% | 69.6% | | | 68.0% | 68.0% | on the routed DEF: the base and the final in the run record Final revision layout, the base with ECOs 1 and 2 in its layout run; no record gives the two levels with ECO 1 alone |
+| lane channels after placement | at most 78% in the base with ECOs 1 and 2 | | | | | 73.9%, 73.1% | 77.4%, 77.8% routed | `make check-floorplan` |
+| DRC (main rules), LVS, antennas, routing | clean | clean | clean | clean | clean | clean | clean | sign-off |
+| coverage, lines and branches | 90% | 99.09%, 98.84% | 99.26%, 99.02% | 99.27%, 99.03% | 99.11%, 98.86% | 99.23%, 99.03% | 99.23%, 99.03% | sign-off |
+| mutants, all and control | 85%, 70% | 28 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 28 of 30, 16 of 20 | 28 of 30, 17 of 20 | 29 of 30, 17 of 20 | release 1.1 run (`runs/10_release_1_1.rst`) for the first three; the base reads 16 of 20 control in a run where sign-off does not set mutant 108 aside, as in the base with ECO 1's recorded run (`runs/11_base_eco1.rst`) |
 
-| Size | Base | Final | Final with ECO 1 | Base with ECO 1 | Base with ECOs 1 and 2 |
-|---|---|---|---|---|---|
-| requirements' estimate | 30,500 cells | 33,000 cells | 33,000 cells | 30,500 cells | 30,500 cells |
-| planned size | 55,930 cells | about 60,000 cells | about 60,000 cells | about 56,270 cells | at most 64,000 cells |
-| synthesized | 55,930 cells | 59,499 cells | 59,849 cells | 56,356 cells | 57,357 cells |
+| Size | Base | Final | Final with ECO 1 | Base with ECO 1 | Base with ECOs 1 and 2 | Base with ECOs 1 to 3 |
+|---|---|---|---|---|---|---|
+| requirements' estimate | 30,500 cells | 33,000 cells | 33,000 cells | 30,500 cells | 30,500 cells | 30,500 cells |
+| planned size | 55,930 cells | about 60,000 cells | about 60,000 cells | about 56,270 cells | at most 64,000 cells | at most 64,000 cells |
+| synthesized | 55,930 cells | 59,499 cells | 59,849 cells | 56,356 cells | 57,357 cells | 57,384 cells |
 
 The planned size is the base's measured count, because one energy macro per
 bin holds `BINS` at 8, where each bin costs about 2,670 cells against the
@@ -74,6 +85,14 @@ interpolation, and ECO 1 adds about 400 cells to either. ECO 2's memory test
 adds about 1,000 at synthesis, and its 1,056 spare cells are added in layout.
 
 ## Status
+
+The base with ECOs 1 to 3 is made and signed off: its whole sign-off with
+`--record` from a clean clone ended in `SIGNOFF PASS galium_acq_eco3: 30 passed; not applicable: rebuilt, levels, faults, record` (`runs/18_base_eco3.rst`).
+Its frozen table against the routed base with ECOs 1 and 2 passed with no
+exception: no cell added, removed, resized or moved, 6 nets routed again,
+and Via3 to TopMetal2 unchanged. Release 1.4, the release run of all six
+levels from a clean checkout of one tagged commit, has not been run yet, so
+no tag `v1.4` is set and the released revisions are those of release 1.3.
 
 Release 1.3 adds the base with ECOs 1 and 2. The four earlier levels ended in
 `SIGNOFF PASS` with the release bars from a clean checkout of `d6d7b7a`
@@ -126,10 +145,20 @@ The kit's DRC runs with its main rules only, as a release of this size runs
 it, and density was not checked.
 
 Open items:
+- Release 1.4 is not run (see above).
+- Base with ECOs 1 to 3: the bench case shows the start accepted during a
+  held replay on the base with ECOs 1 and 2, but none of the further effects
+  that the plan expected, because a coast entry truncates the replay; the
+  12 runs take 38.8 to 44.4 s against sign-off's 40 s guideline (42 s in the recorded run); the walking
+  faults cover each bit of the two snapshot macros with one value only; the
+  model's refusal rests on the bench taking the replay's last beat; five
+  smaller checks of the new case were not seen to fail; the equivalence
+  check given an unchanged netlist ended inconclusive, not with a trace; the
+  placement estimate read the start path 0.55 ns better than the routed
+  result (`runs/18_base_eco3.rst`).
 - Base with ECOs 1 and 2: mutant 28 (one bit of a station's compare)
-  survives, because catching it needs a fault on that bit alone, and a test
-  run for every bit and polarity of every macro was not added
-  (`runs/17_base_eco2_eco.rst`); spare cells stand in the band only, none in
+  survives in that level's bench, and the bench of the base with ECOs 1 to 3
+  catches it (`runs/18_base_eco3.rst`); spare cells stand in the band only, none in
   the snapshot channel (specification, Memory test and spare cells); the
   hold ECO leaves +0.010 ns at the slow corner and the BIST clock move took
   setup from +0.118 to +0.057 ns, both met with little in hand.
@@ -202,8 +231,9 @@ empty HOME. The load average rose from 2.6 at the start to 14.6 at the end,
 with other work holding about three cores. Before the lanes it took 1,383 s
 at `2f84301` with the machine otherwise idle, and 1,573 s at `2bd6578` beside
 a whole sign-off.
-`make signoff` rebuilds the five levels
-(base, final, final with ECO 1, base with ECO 1, base with ECOs 1 and 2) from a clean checkout to GDS
+`make signoff` rebuilds the six levels
+(base, final, final with ECO 1, base with ECO 1, base with ECOs 1 and 2,
+base with ECOs 1 to 3) from a clean checkout to GDS
 and views, runs the project's own checks and the whole sign-off of each. The
 base's layout and views come first. Each level is then prepared in turn
 (layout, views, own checks) and signed off after the level before it, so that
@@ -214,7 +244,10 @@ threads keeps 15 cores busy.
 
 Every target takes `REVISION=base` (the default), `REVISION=final`,
 `REVISION=eco1` (the final revision with ECO 1), `REVISION=base_eco1` (the
-base with ECO 1) or `REVISION=base_eco2` (the base with ECOs 1 and 2).
+base with ECO 1), `REVISION=base_eco2` (the base with ECOs 1 and 2) or
+`REVISION=base_eco3` (the base with ECOs 1 to 3, whose `make gds` runs the
+metal-only ECO on the base with ECOs 1 and 2's routed layout, which that
+level's own build writes first).
 
 | Target | What it does |
 |---|---|
@@ -234,7 +267,9 @@ base with ECO 1) or `REVISION=base_eco2` (the base with ECOs 1 and 2).
 | `make utilization` | utilization at synthesis and after routing |
 | `make worst-paths` | five worst setup and hold paths of the routed layout, on the flow's own extraction, which has no corner scale on the capacitance and so reads setup better than sign-off (about 0.3 ns on the base with ECOs 1 and 2) |
 | `make REVISION=base_eco2 spare-picture` | the spare clusters over the placed base with ECOs 1 and 2 |
-| `make signoff` | full rebuild and sign-off of all five levels |
+| `make REVISION=base_eco3 metal-eco` | the metal-only ECO 3 and its timing at every corner, before and after routing its nets, on parasitics scaled as sign-off scales them |
+| `make REVISION=base_eco3 eco-picture` | the spare cells used and the nets routed again by ECO 3 |
+| `make signoff` | full rebuild and sign-off of all six levels |
 | `make REVISION=eco1 eco1-in-place` | the in-place ECO 1 attempt on the final revision's routed database, for its record |
 | `make REVISION=base_eco1 base-eco1-in-place` | the in-place ECO 1 attempt on the base's routed database, for its record |
 
