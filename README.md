@@ -228,7 +228,10 @@ control mutants are caught against 17 on an idle machine (the bar is 14).
 `.ci/run` passed in 11 minutes (665 s) under `nice -n 5` from a clean clone
 of `7abc51e` with the changes for the base with ECOs 1 to 3 in place and an
 empty HOME. The load average rose from 2.6 at the start to 14.6 at the end,
-with other work holding about three cores. Before the lanes it took 1,383 s
+with other work holding about three cores. From a clean clone of `e7b7438`,
+with the bench of the base with ECOs 1 to 3 in, it passed in 584 s with a
+simulator build beside it, and there the mutant on `peak.valid` was set aside
+and 17 of 20 control mutants were caught. Before the lanes it took 1,383 s
 at `2f84301` with the machine otherwise idle, and 1,573 s at `2bd6578` beside
 a whole sign-off.
 `make signoff` rebuilds the six levels
