@@ -77,7 +77,10 @@ Bad copies that the new checks were seen to fail on:
 
 Five smaller checks of the part were not seen to fail: "replay no longer
 held", "held replay not ended as truncated", "last beat offered and taken",
-"start write at ring cycle" and "replay beats after the reset".
+"start write at ring cycle" and "replay beats after the reset". A later bad
+copy whose control never raises ``replay_truncate`` at a coast entry passed
+``test=replay,seed=3``, so the truncation check was still not seen to fail
+there; why the replay still ended as the check expects was not looked into.
 
 Every other run gives the lines of the base with ECOs 1 and 2 apart from the
 line number of ``$finish``; ``test=replay,seed=3`` and ``test=mbist,seed=10``

@@ -152,7 +152,8 @@ Open items:
   12 runs take 38.8 to 44.4 s against sign-off's 40 s guideline (42 s in the recorded run); the walking
   faults cover each bit of the two snapshot macros with one value only; the
   model's refusal rests on the bench taking the replay's last beat; five
-  smaller checks of the new case were not seen to fail; the equivalence
+  smaller checks of the new case were not seen to fail, and a bad copy
+  that never raises `replay_truncate` passed the case; the equivalence
   check given an unchanged netlist ended inconclusive, not with a trace; the
   placement estimate read the start path 0.55 ns better than the routed
   result (`runs/18_base_eco3.rst`).
