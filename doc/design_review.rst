@@ -58,7 +58,7 @@ Plan review
    * - L5
      - The first ring frame after the reset release was partly lost and a data byte could be taken as a command.
      - serious
-     - The node takes bytes from the third edge after the release and ignores its input until it sees ``ring_in_valid`` low.
+     - From the third edge after the release the node takes a frame only when its first byte follows an edge with ``ring_in_valid`` low, so a frame under way at the release is dropped whole.
      - ``test=ring,seed=5``: frames at the first to fourth edges after the release and a release in mid-frame
    * - O2
      - A window ending on the first sample of a word pair dropped that sample from the replay.

@@ -366,9 +366,9 @@ handshake fall in both domains. Each reset clears only its own domain.
    * - ``ring_rst_n`` low
      - The ring node goes to its reset state, ``ring_out_valid`` is low and frames are ignored. A core access pending for the ring is dropped when the core sees the request fall, with no second effect.
    * - ``core_rst_n`` released
-     - ``meas_ready`` can be high from the third rising edge of ``core_clk`` after the release. The first sample taken after the release has index 0.
+     - Samples at the first two rising edges of ``core_clk`` after ``core_rst_n`` rises are ignored, and the first sample taken from the third edge on has index 0. ``meas_ready`` rises at the fourth edge, so the first record can be taken at the fifth. The edges count from the first one at which the reset synchronizer samples ``core_rst_n`` high, which for a release close to an edge can be the edge after it.
    * - ``ring_rst_n`` released
-     - The ring node takes bytes from the third rising edge of ``ring_clk``, once it has seen ``ring_in_valid`` low.
+     - From the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises, the node takes a frame whose first byte follows an edge with ``ring_in_valid`` low, the second edge included. A frame that was under way at the release is dropped whole. The edges count from the first one at which the ring's reset synchronizer samples ``ring_rst_n`` high.
 
 A write answered with the failed status because of a core reset may still
 have been done. Writes are idempotent, so the ring controller simply repeats

@@ -147,7 +147,8 @@ Samples
 
 A sample is taken at every rising edge of ``core_clk`` at which
 ``sample_valid`` is high. Samples are numbered by a 24-bit sample index that
-starts at 0 with the first sample taken after the core reset ends and wraps
+starts at 0 with the first sample taken from the third rising edge of
+``core_clk`` after the core reset ends (Resets) and wraps
 at 2\ :sup:`24`. All scheduling inside the engine is by sample index, never by
 cycle count. Where this document says that sample *n* has reached point *P*,
 it means that (*n* - *P*) mod 2\ :sup:`24` is below 2\ :sup:`23`.
@@ -181,8 +182,9 @@ high.
      - ``locked``
      - the demodulator is locked on this frame
 
-``meas_ready`` is low during a core reset and in the first two cycles after
-it ends. In the tracking state it is low while the predictor is busy with the
+``meas_ready`` is low during a core reset and until the fourth rising edge of
+``core_clk`` after it ends, so the first record can be taken at the fifth
+(Resets). In the tracking state it is low while the predictor is busy with the
 previous record. In every other state it is high, and records are accepted
 and dropped, apart from the first locked record in the idle state, which
 starts tracking. It is also low in the cycle in which ``handoff_valid`` is
@@ -279,7 +281,8 @@ bins of 1/128 turn per sample. The specification gives the fractions and
 their edge cases. The handoff latency is counted from the cycle in which the
 last sample of the detecting window is presented at the pins to the cycle in
 which ``handoff_valid`` is high. It is at most 112 cycles when samples arrive
-in every cycle. The replay starts in the cycle after ``handoff_valid``.
+in every cycle. The replay starts in the cycle after ``handoff_valid``, and its first beat is
+presented five cycles after ``handoff_valid``.
 
 Status
 ------
@@ -312,8 +315,8 @@ After a handoff the block sends the raw samples it captured, oldest first,
 one sample per beat, ending with the last sample of the detecting window,
 which carries ``replay_tlast``. The packet holds the samples taken since
 capture last restarted, at most 2,048. Capture restarts at the coast entry,
-after a search without detection, and after the last beat of a replay has
-been accepted. After a search without detection the restart comes when the
+also during a replay, after a search without detection, and after the last
+beat of a replay has been accepted. After a search without detection the restart comes when the
 decision is made, about 30 cycles after the window's last sample. Samples
 taken between the freeze and that restart are not captured, so the next
 packet can hold fewer than 2,048 samples when the frame is shorter than about
@@ -325,8 +328,7 @@ A coast entry during a replay truncates it. The beat that is presented
 completes, and the beat after it carries ``replay_tlast`` and the next sample
 of the packet. If the presented beat was already the last one, the packet
 ends with it. The demodulator must drain a truncated replay through
-``replay_tlast`` before the next handoff, because capture for the next search
-starts only after that beat. A core reset ends a replay at once, without
+``replay_tlast`` before the next handoff. A core reset ends a replay at once, without
 ``replay_tlast``.
 
 Register ring
@@ -379,23 +381,27 @@ The node serves one request at a time. The controller must wait for the
 response before it sends the next request to any node. A frame that starts
 while the block has a response pending or in transmission is dropped.
 
-After ``ring_rst_n`` rises, the node takes input from the third rising edge of
-``ring_clk`` on. It then ignores its input until it has seen
-``ring_in_valid`` low, so that a frame that was already under way at the
-release is dropped whole and never misread.
+From the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises, the
+node takes a frame whose first byte follows an edge with ``ring_in_valid``
+low, the second edge included. A frame that was under way at the release is
+dropped whole.
 
 Registers
 ---------
 
 Registers are 32 bits wide and sit in the core clock domain. The window shift is
 limited to 10 bits so that a change between two searches can never move the
-next window's arm point behind the sample stream (the next frame's seed point
-stays at least 600 samples ahead with a frame of 2,048 samples). The rate
+next window's arm point behind the sample stream (with a frame of 2,048
+samples the next frame's seed point stays at least 515 samples after the last
+sample of the window before it). The rate
 shift divides the frequency innovation by the frame length when it updates
 the Doppler rate, so its reset value of 12 suits frames near 4,096 samples. Settings are
 read by the engine at defined points: the header count, threshold and window
-shift when a search starts, and the search limit and look-back at the coast
-entry. A write during a search therefore applies to the next one. Writes are
+shift when a search starts (at the coast entry and at the decision of the
+search before it), and the search limit and look-back at the coast entry. A
+write during a search therefore applies to the next one, and a write between
+a failed search's decision and the next window applies only to the search
+after that. Writes are
 idempotent and no register clears on read.
 
 With ECO 1 the predictor latches the frame length at the start of each
@@ -459,7 +465,7 @@ timeout follows the register at once in every revision.
      - ``STATUS``
      - RO
      -
-     - 1:0 state (0 idle, 1 track, 2 coast), 2 window open, 3 lost, 15:8 searches in the current coast
+     - 1:0 state (0 idle, 1 track, 2 coast), 2 window open, 3 lost, 15:8 searches completed since the last coast entry
    * - 0x0011
      - ``PEAK``
      - RO
@@ -548,7 +554,7 @@ follows.
      - never meet, because offsets advance by one per scored sample and the read is one offset ahead
    * - capture memory bank
      - capture write and replay read
-     - never meet, because capture is stopped from the freeze until the replay's last beat, and a truncated replay needs no further read; in the base revision with ECOs 1 and 2 a memory test started during a truncated replay restarts capture at its end before the replay's last beat, and ECO 3 refuses that start
+     - never meet, because capture is stopped from the freeze until the replay's last beat or the coast entry that truncates it, and a truncated replay needs no further read; in the base revision with ECOs 1 and 2 a memory test started during a truncated replay restarts capture at its end before the replay's last beat, and ECO 3 refuses that start
    * - predictor
      - a record in tracking and a coast entry by timeout in the same cycle
      - the record is taken first and the timeout count restarts with it
@@ -581,9 +587,9 @@ handshake fall in both domains.
    * - ring reset
      - ring node to its reset state, ``ring_out_valid`` low, frames ignored; a core access pending for the ring is dropped when the core sees the request fall, with no second effect
    * - end of core reset
-     - ``meas_ready`` can be high from the third rising edge of ``core_clk`` after ``core_rst_n`` rises; the first sample taken after the release has index 0
+     - Samples at the first two rising edges of ``core_clk`` after ``core_rst_n`` rises are ignored, and the first sample taken from the third edge on has index 0. ``meas_ready`` rises at the fourth edge, so the first record can be taken at the fifth. The edges count from the first one at which the reset synchronizer samples ``core_rst_n`` high, which for a release close to an edge can be the edge after it.
    * - end of ring reset
-     - the ring node takes bytes from the third rising edge of ``ring_clk``, after seeing ``ring_in_valid`` low
+     - From the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises, the node takes a frame whose first byte follows an edge with ``ring_in_valid`` low, the second edge included. A frame that was under way at the release is dropped whole. The edges count from the first one at which the ring's reset synchronizer samples ``ring_rst_n`` high.
 
 A write answered with the failed status because of a core reset may still
 have been done, since the core can see the request after its reset ends and

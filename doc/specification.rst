@@ -82,7 +82,8 @@ snapshot as the previous one, since a false detection must not become the
 starting point.
 
 Records that arrive outside track are accepted and dropped. The header count,
-threshold and window shift are latched when a search starts, and the search
+threshold and window shift are latched when a search starts (at the coast
+entry and at the decision of the search before it), and the search
 limit and look-back when a coast starts. With ECO 1 every predictor command
 also latches the frame length at its start, so a ring write of ``FRAME_LEN``
 applies to whole commands. A coast entry restores and predicts with the
@@ -340,7 +341,8 @@ Snapshots
 The snapshot memory holds 64 slots. Each slot holds the state, the four
 variances and the frame number of one frame after its update. The predictor
 counts the snapshots written since tracking last started from a locked
-record, saturating at 63. At a coast entry from tracking it restores the slot
+record, saturating at 63. The first locked record after a handoff starts the
+count again. At a coast entry from tracking it restores the slot
 written *k* = min(look-back, count) frames ago, or keeps its current state
 when *k* is zero, so it never reads a slot that was not written. A coast
 entry from the interval after a handoff restores the same point as the coast
@@ -660,10 +662,11 @@ memories, two samples to a 32-bit word and consecutive words in consecutive
 banks. Each bank is therefore written once in eight samples. Capture freezes
 after the last sample of a search's last window, writing a partial word if
 that sample is the first of a pair, so the replay ends exactly with that
-sample. It restarts at once after a search without detection and after the
-last beat of a replay. Because capture is frozen during a replay, a capture
-write and a replay read never meet on one bank. The replay holds two beats in
-registers, so a truncation needs no further memory read. In the base revision
+sample. It restarts at once at the coast entry, after a search without
+detection and after the last beat of a replay. Capture is frozen during a
+replay until its last beat or the coast entry that truncates it, and a
+truncated replay reads no more memory, so a capture write and a replay read
+never meet on one bank. The replay holds two beats in registers for this. In the base revision
 with ECOs 1 and 2 a memory test started during a replay breaks this rule,
 which ECO 3 removes (Memory test start during a replay).
 
