@@ -75,6 +75,7 @@ all: model bench
 -include tools/xcheck.mk
 -include tools/scan.mk
 -include tools/latency.mk
+-include tools/bench.mk
 -include flow/utilization.mk
 
 # reference model on its own cases

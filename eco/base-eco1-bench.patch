@@ -1,8 +1,7 @@
-diff --git a/tb/galium_acq_tb.sv b/tb/galium_acq_tb.sv
-index 9809151..e015c0e 100644
---- a/tb/galium_acq_tb.sv
-+++ b/tb/galium_acq_tb.sv
-@@ -17,6 +17,7 @@ module galium_acq_tb;
+diff -ruN a/tb/galium_acq_tb.sv b/tb/galium_acq_tb.sv
+--- a/tb/galium_acq_tb.sv	2026-12-25 14:13:44.686361073 +0000
++++ b/tb/galium_acq_tb.sv	2026-12-25 14:13:44.690050373 +0000
+@@ -17,6 +17,7 @@
    localparam int DEMOD_LOST = 2;
    localparam int FADE_MARGIN = 300;
    localparam int PREDICT_CYCLES = 8;
@@ -10,7 +9,7 @@ index 9809151..e015c0e 100644
  
    // one bin is 1/128 turn per sample. An offset of 3.6 bins leaks enough into the neighbour bin to outweigh the header sidelobes.
    localparam logic [31:0] BIN_STEP = 32'h0200_0000;
-@@ -145,6 +146,9 @@ module galium_acq_tb;
+@@ -145,6 +146,9 @@
  
    bit samples_on = 1'b0;
    int gap_percent = 0;
@@ -20,7 +19,7 @@ index 9809151..e015c0e 100644
    longint n_acc = 0;
    logic [15:0] sample_hist [HISTORY];
    longint sample_stamp [HISTORY];
-@@ -244,6 +248,11 @@ module galium_acq_tb;
+@@ -244,6 +248,11 @@
    int coasts_seen = 0;
    int losts_seen = 0;
    int event_count [8];
@@ -32,7 +31,7 @@ index 9809151..e015c0e 100644
  
    // helpers
  
-@@ -540,6 +549,7 @@ module galium_acq_tb;
+@@ -540,6 +549,7 @@
        energy_known = 1'b1;
        handoff_cycle = core_cycle;
        handoff_seen = handoff_data;
@@ -40,7 +39,7 @@ index 9809151..e015c0e 100644
        if (rx_beats.size() > 0) fail("handoff while the previous replay packet is unfinished");
        if (meas_ready === 1'b1) fail("meas_ready high in the handoff_valid cycle");
        if (model.handoff_q.size() == 0) begin
-@@ -574,7 +584,11 @@ module galium_acq_tb;
+@@ -574,7 +584,11 @@
  
      // status against the model
      if (status !== dut_status_last) begin
@@ -53,7 +52,7 @@ index 9809151..e015c0e 100644
        if (status[1] && !dut_status_last[1]) begin
          coasts_seen++;
          if (replay_ends.size() > 0) begin
-@@ -603,6 +617,17 @@ module galium_acq_tb;
+@@ -603,6 +617,17 @@
      end
    endfunction
  
@@ -71,7 +70,7 @@ index 9809151..e015c0e 100644
    function automatic void status_changed(logic [3:0] value);
      longint lag;
      if (change_value.size() > 0 && value == change_value[0]) begin
-@@ -705,6 +730,7 @@ module galium_acq_tb;
+@@ -705,6 +730,7 @@
      meas_valid = 1'b1;
      meas_data = rec_queue[0];
      if (meas_ready === 1'b1) begin
@@ -79,7 +78,7 @@ index 9809151..e015c0e 100644
        hold_ready_after(rec_queue[0]);
        model.push_record(rec_queue[0]);
        if (verbose) note($sformatf("record %h at sample %0d", rec_queue[0], n_acc));
-@@ -726,6 +752,8 @@ module galium_acq_tb;
+@@ -726,6 +752,8 @@
      go = samples_on && !core_in_reset && (core_cycle - core_release_cycle >= 2) && post_gap == 0;
      if (rec_gaps && rec_queue.size() > 0) go = 1'b0;
      if (go && gap_percent > 0 && $urandom_range(0, 99) < gap_percent) go = 1'b0;
@@ -88,7 +87,7 @@ index 9809151..e015c0e 100644
      if (go) begin
        make_sample(value_i, value_q);
        sample_i = value_i;
-@@ -757,6 +785,8 @@ module galium_acq_tb;
+@@ -757,6 +785,8 @@
        core_release_at = -1;
        core_release_time = $realtime;
      end
@@ -97,7 +96,7 @@ index 9809151..e015c0e 100644
      check_core_outputs();
      drive_replay();
      drive_record();
-@@ -1214,6 +1244,7 @@ module galium_acq_tb;
+@@ -1214,6 +1244,7 @@
      verdict_given = 1'b1;
      $display("summary %s: samples %0d, handoffs %0d, windows %0d, coasts %0d, lost %0d, records %0d (+%0d burst)",
               test_name, n_acc, handoffs, windows_seen, coasts_seen, losts_seen, records_taken, burst_taken);
@@ -105,7 +104,7 @@ index 9809151..e015c0e 100644
      $display("summary %s: replays full %0d, truncated %0d, partial %0d, cut by reset %0d, forwarded frames %0d",
               test_name, packets_full, packets_truncated, packets_partial, packets_cut, forwarded);
      $display("summary %s: handoff latency %0d..%0d cycles, events track %0d coast %0d lost %0d handoff %0d",
-@@ -1827,6 +1858,25 @@ module galium_acq_tb;
+@@ -1827,6 +1858,25 @@
      rec_queue.push_back({32'($urandom), 32'($urandom), 32'($urandom) & ~32'h1});
    endtask
  
@@ -131,7 +130,7 @@ index 9809151..e015c0e 100644
    // core reset while the peak result is valid
    task automatic core_reset_at_peak();
      int headers;
-@@ -1928,6 +1978,7 @@ module galium_acq_tb;
+@@ -1928,6 +1978,7 @@
      core_release_at = core_cycle + longint'($ceil(160.0 / period_ns));
      after_core_release_access();
      while (core_in_reset) @(core_tick);
@@ -139,7 +138,7 @@ index 9809151..e015c0e 100644
      bring_up();
      core_reset_at_peak();
  
-@@ -2095,9 +2146,45 @@ module galium_acq_tb;
+@@ -2095,9 +2146,45 @@
      lost_sends_unlocked = 1'b1;
      wait_frame(frame_now() + 2);
      probe_state(400);
@@ -185,7 +184,7 @@ index 9809151..e015c0e 100644
    // random mix
  
    task automatic random_settings();
-@@ -2165,6 +2252,285 @@ module galium_acq_tb;
+@@ -2165,6 +2252,295 @@
      finish_test();
    endtask
  
@@ -220,10 +219,20 @@ index 9809151..e015c0e 100644
 +    return {32'(header_at(frame) << 8), carrier_freq, phase[31:8], 7'($urandom), 1'b1};
 +  endfunction
 +
++  // sign-off's bench may not name the design's assertions, so this switches every concurrent assertion, and the
++  // make targets' run binds a probe that turns the others on again at once and leaves seed_on_time alone off
++  bit seed_check_on = 1'b1;
++
++  task automatic seed_check(bit on);
++    if (on) $assertcontrol(3, 1);
++    else $assertcontrol(4, 1);
++    seed_check_on = on;
++  endtask
++
 +  // the update from a record far behind seeds a sample already past, which the NCO applies at once, so the RTL's
 +  // on-time seed assertion is off from this record until the caller's coast entry, ahead of the coast's own seed
 +  task automatic behind_record(int frames);
-+    $assertoff;
++    seed_check(1'b0);
 +    queue_record(measurement_behind(frames));
 +  endtask
 +
@@ -311,7 +320,7 @@ index 9809151..e015c0e 100644
 +      hold_first = record_push_cycle + hold_at;
 +      hold_last = hold_first + 1;
 +    end
-+    $asserton;
++    seed_check(1'b1);
 +    first_window(target + later, earlier, what);
 +    late_recover(errors_before);
 +  endtask
@@ -423,7 +432,7 @@ index 9809151..e015c0e 100644
 +        earlier = handoffs;
 +        queue_record(measurement(frame_now(), 1'b0));
 +        @(core_tick);
-+        $asserton;
++        seed_check(1'b1);
 +        if (record_push_cycle != entry_cycle) fail($sformatf("%s: coast entered at cycle %0d, planned %0d", what, record_push_cycle, entry_cycle));
 +      end
 +    join
@@ -471,7 +480,7 @@ index 9809151..e015c0e 100644
    initial begin
      for (int k = 0; k < 1024; k++) begin
        cos_table[k] = $cos(2.0 * 3.14159265358979 * real'(k) / 1024.0);
-@@ -2174,6 +2540,7 @@ module galium_acq_tb;
+@@ -2174,6 +2550,7 @@
      void'($value$plusargs("seed=%d", seed));
      void'($urandom(seed));
      verbose = $test$plusargs("verbose");
@@ -479,7 +488,7 @@ index 9809151..e015c0e 100644
      model = new();
      $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, period_ns);
      case (test_name)
-@@ -2185,6 +2552,7 @@ module galium_acq_tb;
+@@ -2185,6 +2562,7 @@
        "resets": test_resets();
        "records": test_records();
        "random": test_random();

@@ -136,7 +136,7 @@ index 7527f3b..33bb7bc 100644
 +  // the update from a record far behind seeds a sample already past, which the NCO applies at once, so the RTL's
 +  // on-time seed assertion is off from this record until the caller's coast entry, ahead of the coast's own seed
 +  task automatic behind_record(int frames);
-+    $assertoff;
++    seed_check(1'b0);
 +    queue_record(measurement_behind(frames));
 +  endtask
 +
@@ -176,14 +176,14 @@ index 7527f3b..33bb7bc 100644
 -
 -    // the seeds of a state far behind, and the seed of a late arm, are loaded after their sample by definition, so the
 -    // RTL's on-time seed assertion is switched off from this record until the late seed has been applied
--    $assertoff;
+-    seed_check(1'b0);
 -    queue_record(measurement_behind(1000));
 +    behind_record(1000);
      wait_sample(entry);
      queue_record(measurement(frame_now(), 1'b0));
 -    wait_model_coast(200);
 -    void'(window_frame_after(n_acc));
-+    $asserton;
++    seed_check(1'b1);
 +    wait_model_coast(200, 1'b0);
 +    rule_frame = window_frame_after(n_acc);
  
@@ -198,7 +198,7 @@ index 7527f3b..33bb7bc 100644
      cycles(12000);
      samples_on = 1'b1;
 -    wait_sample(resume + 20);
--    $asserton;
+-    seed_check(1'b1);
      wait_handoff(3);
  
      lane = model.peak_lane;
@@ -323,7 +323,7 @@ index 7527f3b..33bb7bc 100644
 +    wait_sample(entry);
 +    earlier = handoffs;
 +    queue_record(measurement(frame_now(), 1'b0));
-+    $asserton;
++    seed_check(1'b1);
 +    first_window(target + later, earlier, what);
 +    late_recover(errors_before);
 +  endtask
@@ -431,7 +431,7 @@ index 7527f3b..33bb7bc 100644
 +        earlier = handoffs;
 +        queue_record(measurement(frame_now(), 1'b0));
 +        @(core_tick);
-+        $asserton;
++        seed_check(1'b1);
 +        if (record_push_cycle != entry_cycle) fail($sformatf("%s: coast entered at cycle %0d, planned %0d", what, record_push_cycle, entry_cycle));
 +      end
 +    join

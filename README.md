@@ -174,9 +174,19 @@ Open items:
   the lanes answer after an even number of cycles, 24 needs a search after
   2^21 samples, and 31 and 93 are argued; none is proved.
   The base's and the final revisions' benches do not carry the new checks.
-- The final bench suspends the RTL's seed timing assertion while it forces a
-  late window, because such a window's seed is applied after its sample by
-  design.
+- The late-window runs of the final revision and of every level with ECO 1
+  suspend assertions around a late seed, because such a window's seed is
+  applied after its sample by design and `seed_on_time` fails there. The
+  bench that sign-off runs may not name an assertion inside the design, and
+  sign-off's simulator reads no list in an assertion control, so there the
+  bench switches off every concurrent assertion of the design for those
+  spans: `seed_on_time`, `arm_lanes_idle`, `replay_from_frozen`,
+  `handoff_after_reseed`, `no_record_in_reset`, `peak_bin_agrees` and, in
+  the final revisions, `lowest_offset_zero`. The immediate assertions of
+  the predictor, control, capture and memory wrappers stay on.
+  `make bench-assertions` runs every bench run of a level in the make
+  targets' simulator with a probe that turns the others on again and keeps
+  `seed_on_time` alone off; there every run of every level passes.
 - The base and the final revision as released keep the late-window hazard. A
   record whose timing is far behind the sample count arms the first window
   late. Past about 510 samples late no offset is in range: the lanes stay
