@@ -336,3 +336,12 @@ corner scale on the capacitance, so they are not sign-off's slacks.
      - 0
      - 52.4% synthesized, 58.8% routed
      - 18_base_eco3
+   * - late-window runs with the immediate assertions on, and seed_on_time alone off in the make targets' simulator
+     - bench only: 12 of 12 runs of five levels in the make targets' simulator, sign-off's bench on four
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not read
+     - 19_late_window_assertions
