@@ -19,6 +19,10 @@ set macro_lead {
   RM_IHPSG13_1P_256x32_c2_bm_bist 1.1
   RM_IHPSG13_1P_256x64_c2_bm_bist 1.2
 }
+# the levels with ECO 4 ask for the lead that each macro kept in the final revision with ECO 1's tree
+if {[info exists ::env(MACRO_LEAD)] && $::env(MACRO_LEAD) ne ""} {
+  set macro_lead $::env(MACRO_LEAD)
+}
 set macro_clock_pins 0
 foreach pin [all_registers -clock_pins] {
   set master [get_property [$pin instance] ref_name]
@@ -36,7 +40,13 @@ set_routing_layers -clock Metal4-Metal5
 # Leaves drive eight pins at most, as the library's fanout limit asks of every net. Their clusters
 # span less than a macro's height (119 um), so that no leaf net has sinks on both sides of a macro and
 # goes round it: with wider clusters the registers beside the snapshot pair came 0.4 ns late once routed.
-clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 100 -max_skew 0.25 -latency_as_skew
+# A wide rule on every level above the leaves, where the level asks for it. On sign-off's parasitics
+# the trees without it reached the macros about 0.85 ns later than the builder estimated.
+set clock_rule {}
+if {[info exists ::env(CLOCK_NDR)] && $::env(CLOCK_NDR) ne ""} {
+  set clock_rule [list -apply_ndr $::env(CLOCK_NDR)]
+}
+clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 100 -max_skew 0.25 -latency_as_skew {*}$clock_rule
 report_cts -out_file $::env(REPORTS_DIR)/4_1_cts.rpt
 global_connect
 detailed_placement

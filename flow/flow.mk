@@ -15,11 +15,11 @@ MAX_ROUTING_LAYER = Metal5
 # The base with ECOs 1 and 2 spilled the same way at 0.65, with 80.0 % and 79.9 % placed in the lane
 # channels against its limit of 78 %, and 81.7 % with the east strip kept clear; at 0.70 they hold
 # about 74 % and the band about 65 %
-PLACE_DENSITY = $(if $(filter final base_eco2,$(REVISION)),0.70,$(if $(filter eco1,$(REVISION)),0.72,0.65))
+PLACE_DENSITY = $(if $(filter final base_eco2 base_eco4,$(REVISION)),0.70,$(if $(filter eco1 final_eco4,$(REVISION)),0.72,0.65))
 
 # setup slack that repair on routed wires aims for; the ECO level's routed layout read 0.45 ns better
 # in the flow than at sign-off, against about 0.2 ns for the others
-ROUTE_SETUP_MARGIN = $(if $(filter eco1,$(REVISION)),0.55,0.2)
+ROUTE_SETUP_MARGIN = $(if $(filter eco1 final_eco4,$(REVISION)),0.55,0.2)
 
 # gcell edges that global routing may leave with more wires than tracks for the detailed router
 # The base with ECOs 1 and 2 ends global routing with about 4,200 tracks over the adjusted capacity,
@@ -27,12 +27,21 @@ ROUTE_SETUP_MARGIN = $(if $(filter eco1,$(REVISION)),0.55,0.2)
 # edges with more wires than tracks at the snapshot channel's west mouth and beside the capture
 # macros, where the base with ECO 1 left none. The detailed router ended them with no violation, and
 # detailed routing still fails on any. A placement with 59 such edges did not converge there.
-GRT_EDGE_ALLOWANCE = $(if $(filter base_eco2,$(REVISION)),20,0)
+GRT_EDGE_ALLOWANCE = $(if $(filter base_eco2 base_eco4,$(REVISION)),20,0)
+
+# clock tree of the levels with ECO 4
+# On sign-off's parasitics the latest register of the final revision with ECO 1 came at 3.097 ns, with
+# every macro at least 0.94 ns ahead of its registers against the 0.7 ns it needs. With the lead asked
+# of each macro cut to what it kept there plus its loss in routing, and a wide rule on every tree level
+# above the leaves, the same netlist came at 2.734 ns with every lead at least 0.795 ns.
+ECO4_LEVELS = base_eco4 final_eco4
+MACRO_LEAD = $(if $(filter $(ECO4_LEVELS),$(REVISION)),RM_IHPSG13_2P_256x32_c2_bm_bist 0.95 RM_IHPSG13_1P_256x32_c2_bm_bist 1.0 RM_IHPSG13_1P_256x64_c2_bm_bist 1.0)
+CLOCK_NDR = $(if $(filter final_eco4,$(REVISION)),full)
 
 # soft blockages for global placement, from the level's own floorplan
-PLACE_BLOCKAGES = $(if $(filter base_eco2,$(REVISION)),flow/base_eco2/east_strip.tcl)
+PLACE_BLOCKAGES = $(if $(filter base_eco2 base_eco4,$(REVISION)),flow/base_eco2/east_strip.tcl)
 
-layout_env = $(if $(PLACE_BLOCKAGES),PLACE_BLOCKAGES=$(PLACE_BLOCKAGES)) GRT_EDGE_ALLOWANCE=$(GRT_EDGE_ALLOWANCE) ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) NUM_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) FLOW_DIR=flow \
+layout_env = $(if $(MACRO_LEAD),MACRO_LEAD="$(MACRO_LEAD)") $(if $(CLOCK_NDR),CLOCK_NDR=$(CLOCK_NDR)) $(if $(PLACE_BLOCKAGES),PLACE_BLOCKAGES=$(PLACE_BLOCKAGES)) GRT_EDGE_ALLOWANCE=$(GRT_EDGE_ALLOWANCE) ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) NUM_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) FLOW_DIR=flow \
   NETLIST=$(LAYOUT_NETLIST) FUNC_SDC=$(LAYOUT_SDC) RESULTS_DIR=$(LAYOUT_DIR) REPORTS_DIR=$(LAYOUT_DIR)/reports \
   MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) PLACE_DENSITY=$(PLACE_DENSITY)
 
@@ -62,7 +71,7 @@ timed = flow/timing.tcl $(LAYOUT_SDC)
 BASE_FLOORPLAN = build/galium_acq/2_5_pdn.odb
 BASE_FLOORPLAN_DEF = build/galium_acq/2_5_pdn.def
 
-ifneq ($(filter final eco1 base_eco1 base_eco2,$(REVISION)),)
+ifneq ($(filter final eco1 base_eco1 base_eco2 base_eco4 final_eco4,$(REVISION)),)
 # the final netlist, the final revision with ECO 1 or the base with ECO 1, in the base's outline, rows,
 # macros, pins and grid
 # the router holds one design a session, so the base's database is read in a session of its own and
@@ -86,7 +95,7 @@ $(eval $(call final_stage,2_4_pin_place,$(LAYOUT_DIR)/2_3_macro_place.odb))
 
 # the base with ECOs 1 and 2 places its spare cells on the grid once it has been compared with the
 # base's, ahead of global placement, so that this level's floorplan database holds them
-spare_cells = $(if $(filter base_eco2,$(REVISION)),flow/base_eco2/spare_cells.tcl)
+spare_cells = $(if $(filter base_eco2 base_eco4,$(REVISION)),flow/base_eco2/spare_cells.tcl)
 
 $(LAYOUT_DIR)/2_5_pdn.odb: $(call stamps,flow/final/2_5_pdn.tcl flow/setup.tcl $(BASE_FLOORPLAN) $(LAYOUT_DIR)/base_floorplan.tcl \
   $(LAYOUT_DIR)/2_4_pin_place.odb $(BASE_FLOORPLAN_DEF) scripts/compare_floorplan.py $(spare_cells))
@@ -94,7 +103,7 @@ $(LAYOUT_DIR)/2_5_pdn.odb: $(call stamps,flow/final/2_5_pdn.tcl flow/setup.tcl $
 	$(layout_env) $(PNR) -exit flow/final/2_5_pdn.tcl > $(LAYOUT_DIR)/logs/2_5_pdn.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/logs/2_5_pdn.log; exit 1; }
 	python3 scripts/compare_floorplan.py $(BASE_FLOORPLAN_DEF) $(LAYOUT_DIR)/2_5_pdn.def || { rm -f $@; exit 1; }
-ifeq ($(REVISION),base_eco2)
+ifneq ($(spare_cells),)
 	$(layout_env) $(PNR) -exit $(spare_cells) > $(LAYOUT_DIR)/logs/spare_cells.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/logs/spare_cells.log; rm -f $@; exit 1; }
 endif
@@ -118,19 +127,21 @@ $(eval $(call stage,4_3_hold,$(LAYOUT_DIR)/4_2_repair.odb $(tree_timed)))
 $(eval $(call stage,5_1_grt,$(LAYOUT_DIR)/4_3_hold.odb $(tree_timed) flow/global_route.tcl))
 $(eval $(call stage,5_2_antenna,$(LAYOUT_DIR)/5_1_grt.odb $(tree_timed) flow/global_route.tcl))
 $(eval $(call stage,5_3_route,$(LAYOUT_DIR)/5_2_antenna.odb $(tree_timed)))
-ifneq ($(filter final eco1 base_eco1 base_eco2,$(REVISION)),)
+ifneq ($(filter final eco1 base_eco1 base_eco2 base_eco4 final_eco4,$(REVISION)),)
 # the final's fill stage first repairs the clock pin slew of a few leaves on the routed database
 $(eval $(call final_stage,5_4_fill,$(LAYOUT_DIR)/5_3_route.odb $(tree_timed) flow/global_route.tcl))
 else
 $(eval $(call stage,5_4_fill,$(LAYOUT_DIR)/5_3_route.odb))
 endif
 
-ifeq ($(REVISION),base_eco2)
+ifneq ($(filter base_eco2 base_eco4,$(REVISION)),)
 # Two ECO stages on the routed and filled database of the base with ECOs 1 and 2. The first moves
 # each macro's BIST clock pin onto the leaf of its functional clock pin, so that the BIST pins get
 # the macro lead of the tree too. The second pads hold on the parasitics that sign-off extracts,
 # which the views' extraction gives, and the result is timed on its own extraction again: the rule
-# fails if any endpoint is left under 0 at either corner.
+# fails if any endpoint is left under 0 at either corner. The base with ECOs 1 to 4 takes the same two
+# stages, and its second also gives each driver over its capacitance limit on those parasitics the
+# next size up.
 ECO_SPEF_DIR = $(LAYOUT_DIR)/eco_parasitics
 HOLD_ECO_MARGIN = 0.015
 eco_spef = $(ECO_SPEF_DIR)/$(1)/galium_acq_slow.spef $(ECO_SPEF_DIR)/$(1)/galium_acq_fast.spef
@@ -156,7 +167,7 @@ $(eval $(call eco_parasitics,5_6_hold_eco))
 
 $(LAYOUT_DIR)/5_6_hold_eco.odb: $(call stamps,flow/base_eco2/5_6_hold_eco.tcl flow/setup.tcl flow/global_route.tcl $(tree_timed) \
   $(LAYOUT_DIR)/5_5_clock_eco.odb $(call eco_spef,5_5_clock_eco))
-	$(layout_env) ECO_SPEF_DIR=$(ECO_SPEF_DIR)/5_5_clock_eco HOLD_ECO_MARGIN=$(HOLD_ECO_MARGIN) \
+	$(layout_env) ECO_SPEF_DIR=$(ECO_SPEF_DIR)/5_5_clock_eco HOLD_ECO_MARGIN=$(HOLD_ECO_MARGIN) $(if $(filter base_eco4,$(REVISION)),CAP_ECO=1) \
 	  $(PNR) -exit flow/base_eco2/5_6_hold_eco.tcl > $(LAYOUT_DIR)/logs/5_6_hold_eco.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/logs/5_6_hold_eco.log; exit 1; }
 $(LAYOUT_DIR)/5_6_hold_eco.def: $(LAYOUT_DIR)/5_6_hold_eco.odb
@@ -182,97 +193,6 @@ $(LAYOUT_DIR)/reports/5_6_hold.rpt: $(call stamps,flow/base_eco2/hold_report.tcl
 	mv $@.new $@
 endif
 
-ifeq ($(REVISION),base_eco3)
-# ECO 3 in metal only on the routed and filled DEF of the base with ECOs 1 and 2, which that level's
-# own build writes. The stage finds the start decision and the spare cells, rewires them, holds every
-# other net as fixed shapes and routes the changed nets on Metal2 and Metal3; their wires are then
-# spliced into the start DEF, so that every other net keeps its exact text. The result is timed at
-# every corner on the views' extraction of the spliced DEF, and the change before routing on the
-# start's parasitics with the changed nets estimated.
-ECO_START_DIR = build/galium_acq_eco2
-ECO_START_DEF = $(ECO_START_DIR)/6_final.def
-ECO_START_VIEWS = $(ECO_START_DIR)/views
-ECO_DIR = $(LAYOUT_DIR)/eco
-ECO_CORNERS = slow typ fast
-final_start = $(LAYOUT_DIR)/6_1_metal_eco.odb
-final_checks = $(LAYOUT_DIR)/reports/6_1_timing.rpt $(LAYOUT_DIR)/reports/6_1_unrouted_timing.rpt
-
-# the level has no placement of its own: its checks read the routed DEF, and its chains are the start's
-CHECK_DEF = $(LAYOUT_DIR)/6_final.def
-SCAN_CHAINS = $(ECO_START_DIR)/reports/3_2_scan_chains.rpt
-eco_timing_env = NUM_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) FLOW_DIR=flow FUNC_SDC=$(LAYOUT_SDC)
-
-$(ECO_DIR)/patches.txt: $(call stamps,$(ECO_START_DEF) flow/base_eco3/eco_def.py)
-	@mkdir -p $(ECO_DIR) $(LAYOUT_DIR)/logs
-	python3 flow/base_eco3/eco_def.py patches $(ECO_START_DEF) $@
-
-$(ECO_DIR)/routed.def $(ECO_DIR)/nets.txt $(ECO_DIR)/unrouted.def &: $(call stamps,flow/base_eco3/6_1_metal_eco.tcl $(ECO_START_DEF)) \
-  $(ECO_DIR)/patches.txt
-	@mkdir -p $(LAYOUT_DIR)/reports
-	$(layout_env) ECO_START_DEF=$(ECO_START_DEF) ECO_PATCHES=$(ECO_DIR)/patches.txt ECO_NETS=$(ECO_DIR)/nets.txt \
-	  ECO_REPORT=$(LAYOUT_DIR)/reports/6_1_metal_eco.rpt ECO_UNROUTED_DEF=$(ECO_DIR)/unrouted.def \
-	  ECO_ROUTED_DEF=$(ECO_DIR)/routed.def ECO_DRC_REPORT=$(LAYOUT_DIR)/reports/6_1_metal_eco_drc.rpt \
-	  ECO_ANTENNA_REPORT=$(LAYOUT_DIR)/reports/6_1_metal_eco_antenna.rpt \
-	  $(PNR) -exit flow/base_eco3/6_1_metal_eco.tcl > $(LAYOUT_DIR)/logs/6_1_metal_eco.log 2>&1 \
-	  || { tail -20 $(LAYOUT_DIR)/logs/6_1_metal_eco.log; exit 1; }
-
-$(LAYOUT_DIR)/6_1_metal_eco.def: $(ECO_DIR)/routed.def $(ECO_DIR)/nets.txt
-	python3 flow/base_eco3/eco_def.py splice $(ECO_START_DEF) $(ECO_DIR)/routed.def $(ECO_DIR)/nets.txt $@
-
-$(LAYOUT_DIR)/6_1_metal_eco.odb: $(call stamps,$(LAYOUT_DIR)/6_1_metal_eco.def flow/base_eco3/read_def.tcl)
-	$(layout_env) ECO_DEF=$(LAYOUT_DIR)/6_1_metal_eco.def $(PNR) -exit flow/base_eco3/read_def.tcl \
-	  > $(LAYOUT_DIR)/logs/6_1_read_def.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/6_1_read_def.log; exit 1; }
-
-# the changed pins, as the stage's report names them
-eco_through = $$(sed -n 's/^timed through: //p' $(LAYOUT_DIR)/reports/6_1_metal_eco.rpt)
-
-# after routing: the views' extraction of the spliced DEF
-$(foreach corner,$(ECO_CORNERS),$(ECO_DIR)/routed_parasitics/galium_acq_$(corner).spef) &: \
-  $(call stamps,$(LAYOUT_DIR)/6_1_metal_eco.def flow/views_spef.tcl flow/wire_rc.tcl)
-	@mkdir -p $(ECO_DIR)/routed_parasitics
-	$(views_env) VIEWS_DIR=$(ECO_DIR)/routed_parasitics SPEF_DEF=$(LAYOUT_DIR)/6_1_metal_eco.def EXTRACTION_RULES=$(EXTRACTION_RULES) \
-	  CAPACITANCE_SCALES="$(CAPACITANCE_SCALES)" $(OPENROAD) -exit -no_init flow/views_spef.tcl \
-	  > $(LAYOUT_DIR)/logs/6_1_parasitics.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/6_1_parasitics.log; exit 1; }
-
-$(LAYOUT_DIR)/reports/6_1_timing.rpt: $(call stamps,flow/base_eco3/eco_timing.tcl $(LAYOUT_SDC) $(LAYOUT_DIR)/6_1_metal_eco.def) \
-  $(foreach corner,$(ECO_CORNERS),$(ECO_DIR)/routed_parasitics/galium_acq_$(corner).spef)
-	$(eco_timing_env) TIMING_DEF=$(LAYOUT_DIR)/6_1_metal_eco.def TIMING_SPEF_DIR=$(ECO_DIR)/routed_parasitics \
-	  TIMING_THROUGH="$(eco_through)" TIMING_REPORT=$@.new $(OPENROAD) -exit -no_init flow/base_eco3/eco_timing.tcl \
-	  > $(LAYOUT_DIR)/logs/6_1_timing.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/6_1_timing.log; exit 1; }
-	mv $@.new $@
-
-# before routing: the start's own parasitics without the changed nets, which are estimated
-$(foreach corner,$(ECO_CORNERS),$(ECO_DIR)/start_parasitics/galium_acq_$(corner).spef) &: $(ECO_DIR)/nets.txt \
-  $(call stamps,flow/base_eco3/eco_def.py $(foreach corner,$(ECO_CORNERS),$(ECO_START_VIEWS)/galium_acq_$(corner).spef))
-	@mkdir -p $(ECO_DIR)/start_parasitics
-	for corner in $(ECO_CORNERS); do \
-	  python3 flow/base_eco3/eco_def.py spef $(ECO_START_VIEWS)/galium_acq_$$corner.spef $(ECO_DIR)/nets.txt \
-	    $(ECO_DIR)/start_parasitics/galium_acq_$$corner.spef || exit 1; \
-	done
-
-$(LAYOUT_DIR)/reports/6_1_unrouted_timing.rpt: $(call stamps,flow/base_eco3/eco_timing.tcl $(LAYOUT_SDC)) $(ECO_DIR)/unrouted.def \
-  $(foreach corner,$(ECO_CORNERS),$(ECO_DIR)/start_parasitics/galium_acq_$(corner).spef)
-	$(eco_timing_env) TIMING_DEF=$(ECO_DIR)/unrouted.def TIMING_SPEF_DIR=$(ECO_DIR)/start_parasitics TIMING_ESTIMATE=1 \
-	  CAPACITANCE_SCALES="$(CAPACITANCE_SCALES)" TIMING_THROUGH="$(eco_through)" TIMING_REPORT=$@.new \
-	  $(OPENROAD) -exit -no_init flow/base_eco3/eco_timing.tcl > $(LAYOUT_DIR)/logs/6_1_unrouted_timing.log 2>&1 \
-	  || { tail -20 $(LAYOUT_DIR)/logs/6_1_unrouted_timing.log; exit 1; }
-	mv $@.new $@
-
-.PHONY: metal-eco
-metal-eco: $(final_checks)
-	cat $(final_checks)
-
-# the two spare cells in red and the six nets routed again in cyan, for the run record
-$(LAYOUT_DIR)/reports/6_1_metal_eco.png: $(LAYOUT_DIR)/6_1_metal_eco.def $(ECO_DIR)/nets.txt flow/base_eco1/picture_eco.py
-	{ sed -n 's/^\(gate\|buffer\): \([^ ]*\) .*/cell \2/p' $(LAYOUT_DIR)/reports/6_1_metal_eco.rpt; sed 's/^/net /' $(ECO_DIR)/nets.txt; } \
-	  > $(ECO_DIR)/picture_objects.txt
-	test $$(grep -c '^cell' $(ECO_DIR)/picture_objects.txt) -eq 2
-	python3 flow/base_eco1/picture_eco.py $< $(ECO_DIR)/picture_objects.txt $@ 420 960 1300 1200 1200 \
-	  $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(layout_macros),$(SRAM_DIR)/lef/$(macro).lef)
-
-.PHONY: eco-picture
-eco-picture: $(LAYOUT_DIR)/reports/6_1_metal_eco.png
-endif
 
 ifeq ($(REVISION),base_eco1)
 # ECO 1 as a change of the base's routed and filled database, in a folder of its own. The cells come
@@ -377,15 +297,11 @@ ifeq ($(REVISION),base_eco1)
 layout_inputs += $(BASE_ECO1_PATCH_NETLIST) $(wildcard flow/base_eco1/*) $(ECO_START) $(ECO_START_NETLIST) $(ECO_START_SPEF) \
   $(ECO_START_CHAINS) $(BASE_ECO1_IN_PLACE_DIR)/patch_cells.tcl $(BASE_ECO1_IN_PLACE_DIR)/base_clock_arrivals.txt
 endif
-ifneq ($(filter final eco1 base_eco1 base_eco2,$(REVISION)),)
+ifneq ($(filter final eco1 base_eco1 base_eco2 base_eco4 final_eco4,$(REVISION)),)
 layout_inputs += $(wildcard flow/final/*.tcl) scripts/compare_floorplan.py \
   $(BASE_FLOORPLAN) $(BASE_FLOORPLAN_DEF) $(LAYOUT_DIR)/base_floorplan.tcl
 endif
-ifeq ($(REVISION),base_eco3)
-layout_inputs += $(ECO_START_DEF) $(wildcard flow/base_eco3/*) flow/views_spef.tcl flow/wire_rc.tcl $(LAYOUT_DIR)/6_1_metal_eco.def \
-  $(LAYOUT_DIR)/6_1_metal_eco.odb $(foreach corner,$(ECO_CORNERS),$(ECO_START_VIEWS)/galium_acq_$(corner).spef)
-endif
-ifeq ($(REVISION),base_eco2)
+ifneq ($(filter base_eco2 base_eco4,$(REVISION)),)
 layout_inputs += $(spare_cells) $(PLACE_BLOCKAGES) $(wildcard flow/base_eco2/*.tcl) flow/views_spef.tcl flow/wire_rc.tcl \
   $(foreach stage,5_5_clock_eco 5_6_hold_eco,$(LAYOUT_DIR)/$(stage).odb $(LAYOUT_DIR)/$(stage).def $(call eco_spef,$(stage)))
 endif
@@ -411,7 +327,7 @@ CHECK_DEF ?= $(LAYOUT_DIR)/3_3_detail_place.def
 
 # the base with ECOs 1 and 2 also holds each lane channel to at most 78 % placed, and so does the
 # base with ECOs 1 to 3, whose cells are that level's
-CHANNEL_DENSITY_LIMIT ?= $(if $(filter base_eco2 base_eco3,$(REVISION)),0.78)
+CHANNEL_DENSITY_LIMIT ?= $(if $(filter base_eco2 base_eco4,$(REVISION)),0.78)
 
 .PHONY: floorplan global-place place place-report place-picture check-floorplan FORCE
 floorplan: $(LAYOUT_DIR)/2_5_pdn.odb
@@ -465,13 +381,16 @@ final: $(LAYOUT_DIR)/6_final.odb
 gds: $(LAYOUT_DIR)/6_final.gds
 final-picture: $(LAYOUT_DIR)/reports/6_final.png
 
-# insertion delay, macro lead and port register skew of the routed layout, with its parasitics
+# insertion delay, macro lead and port register skew of the routed layout, on the parasitics that
+# sign-off extracts, which the views give for each corner
 CLOCKS_DEF ?= $(LAYOUT_DIR)/6_final.def
-CLOCKS_SPEF ?= $(LAYOUT_DIR)/6_final.spef
+CLOCKS_SPEF ?= $(LAYOUT_DIR)/views/$(TOP)_slow.spef
+CLOCKS_FAST_SPEF ?= $(LAYOUT_DIR)/views/$(TOP)_fast.spef
 .PHONY: check-clocks
-check-clocks: $(CLOCKS_DEF) $(CLOCKS_SPEF)
+check-clocks: $(CLOCKS_DEF) $(CLOCKS_SPEF) $(CLOCKS_FAST_SPEF)
 	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) FUNC_SDC=$(LAYOUT_SDC) \
-	  CHECK_DEF=$(CLOCKS_DEF) CHECK_SPEF=$(CLOCKS_SPEF) CHECK_REPORT=$(LAYOUT_DIR)/reports/clocks.rpt \
+	  CHECK_DEF=$(CLOCKS_DEF) CHECK_SPEF=$(CLOCKS_SPEF) CHECK_FAST_SPEF=$(CLOCKS_FAST_SPEF) \
+	  CHECK_REPORT=$(LAYOUT_DIR)/reports/clocks.rpt \
 	  $(PNR) -exit scripts/check_clocks.tcl
 
 # five worst setup and hold paths of the routed layout, for the run records

@@ -1,10 +1,12 @@
-foreach name {PLATFORM_DIR SRAM_DIR FUNC_SDC CHECK_SPEF} {
+foreach name {PLATFORM_DIR SRAM_DIR FUNC_SDC CHECK_SPEF CHECK_FAST_SPEF} {
   if {![info exists ::env($name)]} {
     error "check_clocks: $name is not set"
   }
 }
-if {![file exists $::env(CHECK_SPEF)]} {
-  error "check_clocks: no parasitics in $::env(CHECK_SPEF)"
+foreach name {CHECK_SPEF CHECK_FAST_SPEF} {
+  if {![file exists $::env($name)]} {
+    error "check_clocks: no parasitics in $::env($name)"
+  }
 }
 
 # targets
@@ -34,7 +36,9 @@ if {[info exists ::env(CHECK_DB)]} {
 
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
-read_spef $::env(CHECK_SPEF)
+# sign-off's parasitics, the slow corner's capacitance scaled up and the fast one's down
+read_spef -corner slow $::env(CHECK_SPEF)
+read_spef -corner fast $::env(CHECK_FAST_SPEF)
 
 # arrival of a clock pin's rising edge, midway between early and late, and the late one
 proc arrival {pin corner} {

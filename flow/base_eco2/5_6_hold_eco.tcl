@@ -56,6 +56,47 @@ global_route -start_incremental
 
 set added {}
 set touched {}
+
+# drivers over their capacitance limit on these parasitics take the next drive strength up, where the
+# level asks for it: repair limits the load on the flow's own extraction, which reads the slow corner
+# without sign-off's scale
+set resized {}
+if {[info exists ::env(CAP_ECO)] && $::env(CAP_ECO)} {
+  with_output_to_variable text {report_check_types -max_capacitance -violators}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> inst_name pin_name]} {
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_)([0-9]+)$} $master -> stem size]} {
+      error "no larger size of $master for $inst_name"
+    }
+    set larger ""
+    foreach step {2 4 8 16} {
+      if {$step > $size && $larger eq "" && [[ord::get_db] findMaster $stem$step] ne "NULL"} {
+        set larger $stem$step
+      }
+    }
+    if {$larger eq ""} {
+      error "no larger size of $master for $inst_name"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $larger]
+    $inst setPlacementStatus PLACED
+    lappend resized $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $touched $net] < 0} {
+        lappend touched $net
+      }
+    }
+    puts $report "  $inst_name/$pin_name over its capacitance limit: $master to $larger"
+  }
+  if {[llength $resized] > 20} {
+    error "[llength $resized] drivers over their capacitance limit: that is a repair, not an ECO"
+  }
+  puts $report "drivers resized for capacitance: [llength $resized]"
+}
 dict for {pin record} $ends {
   lassign $record corner slack
   set setup [get_property [get_pins $pin] slack_max]
