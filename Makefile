@@ -9,11 +9,13 @@ JOBS ?= 8
 # with eco/base-eco1-*.patch applied, laid out in full on the base's floorplan (its in-place stage
 # on the base's routed layout, base-eco1-in-place, missed setup and stays for the run record); or
 # the base with ECOs 1 and 2, which adds eco/base-eco2-*.patch (memory test) and spare cells, laid
-# out in full on the base's floorplan; or the base with ECOs 1 to 3, which adds eco/base-eco3-*.patch
-# (no memory test start during a replay) as a change in metal only of the base with ECOs 1 and 2's
-# routed and filled layout, with its spare cells
+# out in full on the base's floorplan; or the base with ECOs 1 to 4, which adds eco/base-eco3-*.patch
+# (no memory test start during a replay) and eco/base-eco4-*.patch (predictor restart, frames without
+# a record, STATUS of one stage) and is laid out in full as the base with ECOs 1 and 2 is; or the
+# final revision with ECOs 1 and 4, which adds eco/eco4-*.patch to the final revision with ECO 1 and
+# is laid out as that level is
 REVISION ?= base
-LEVELS := base final eco1 base_eco1 base_eco2 base_eco3
+LEVELS := base final eco1 base_eco1 base_eco2 base_eco4 final_eco4
 ifeq ($(REVISION),base)
 BUILD_NAME := galium_acq
 DESIGN_JSON := design.json
@@ -29,11 +31,14 @@ DESIGN_JSON := designs/galium_acq_eco1.json
 else ifeq ($(REVISION),base_eco2)
 BUILD_NAME := galium_acq_eco2
 DESIGN_JSON := designs/galium_acq_eco2.json
-else ifeq ($(REVISION),base_eco3)
-BUILD_NAME := galium_acq_eco3
-DESIGN_JSON := designs/galium_acq_eco3.json
+else ifeq ($(REVISION),base_eco4)
+BUILD_NAME := galium_acq_eco4
+DESIGN_JSON := designs/galium_acq_eco4.json
+else ifeq ($(REVISION),final_eco4)
+BUILD_NAME := galium_acq_final_eco4
+DESIGN_JSON := designs/galium_acq_final_eco4.json
 else
-$(error REVISION must be base, final, eco1, base_eco1, base_eco2 or base_eco3)
+$(error REVISION must be base, final, eco1, base_eco1, base_eco2, base_eco4 or final_eco4)
 endif
 BUILD := build/$(BUILD_NAME)
 CONFIG := signoff/$(BUILD_NAME).toml
@@ -45,9 +50,10 @@ FINAL_SRC := build/galium_acq_final/src
 ECO1_SRC := build/galium_acq_final_eco1/src
 BASE_ECO1_SRC := build/galium_acq_eco1/src
 BASE_ECO2_SRC := build/galium_acq_eco2/src
-BASE_ECO3_SRC := build/galium_acq_eco3/src
-PATCHED_SRC := $(if $(filter final,$(REVISION)),$(FINAL_SRC),$(if $(filter eco1,$(REVISION)),$(ECO1_SRC),$(if $(filter base_eco1,$(REVISION)),$(BASE_ECO1_SRC),$(if $(filter base_eco2,$(REVISION)),$(BASE_ECO2_SRC),$(if $(filter base_eco3,$(REVISION)),$(BASE_ECO3_SRC))))))
-.PHONY: final-src eco1-src base-eco1-src base-eco2-src base-eco3-src
+BASE_ECO4_SRC := build/galium_acq_eco4/src
+FINAL_ECO4_SRC := build/galium_acq_final_eco4/src
+PATCHED_SRC := $(if $(filter final,$(REVISION)),$(FINAL_SRC),$(if $(filter eco1,$(REVISION)),$(ECO1_SRC),$(if $(filter base_eco1,$(REVISION)),$(BASE_ECO1_SRC),$(if $(filter base_eco2,$(REVISION)),$(BASE_ECO2_SRC),$(if $(filter base_eco4,$(REVISION)),$(BASE_ECO4_SRC),$(if $(filter final_eco4,$(REVISION)),$(FINAL_ECO4_SRC)))))))
+.PHONY: final-src eco1-src base-eco1-src base-eco2-src base-eco4-src final-eco4-src
 final-src:
 	scripts/apply_eco.sh $(FINAL_SRC) final
 eco1-src:
@@ -56,8 +62,10 @@ base-eco1-src:
 	scripts/apply_eco.sh $(BASE_ECO1_SRC) base_eco1
 base-eco2-src:
 	scripts/apply_eco.sh $(BASE_ECO2_SRC) base_eco2
-base-eco3-src:
-	scripts/apply_eco.sh $(BASE_ECO3_SRC) base_eco3
+base-eco4-src:
+	scripts/apply_eco.sh $(BASE_ECO4_SRC) base_eco4
+final-eco4-src:
+	scripts/apply_eco.sh $(FINAL_ECO4_SRC) final_eco4
 
 ifneq ($(PATCHED_SRC),)
 $(PATCHED_SRC)/.applied: FORCE
@@ -123,8 +131,7 @@ early: $(BUILD)/3_3_detail_place.def
 # everything from a clean checkout to GDS, the project's own checks and the whole sign-off of each
 # level; SIGNOFF_FLAGS=--release for a release
 # The base's layout and views come first, because the final revisions are laid out on its floorplan
-# and the base with ECO 1 is compared with its LEF. The base with ECOs 1 to 3 starts from the base
-# with ECOs 1 and 2's routed layout and views, which that level's preparation builds first. Each level is then prepared in turn (model,
+# and the base with ECO 1 is compared with its LEF. Each level is then prepared in turn (model,
 # layout, views and the project's own checks), and its whole sign-off starts once it is prepared and
 # the previous level's sign-off has ended: one sign-off at a time, since four side by side ran out of
 # the machine's 48 GB. The next level's preparation runs beside each sign-off; the layout keeps
@@ -146,26 +153,18 @@ $(eval $(call level_chain,final,base))
 $(eval $(call level_chain,eco1,final))
 $(eval $(call level_chain,base_eco1,eco1))
 $(eval $(call level_chain,base_eco2,base_eco1))
-$(eval $(call level_chain,base_eco3,base_eco2))
+$(eval $(call level_chain,base_eco4,base_eco2))
+$(eval $(call level_chain,final_eco4,base_eco4))
 
 # one level: prepared, then signed off
 signoff-revision: prepare-revision
 	$(MAKE) signoff-only
 
-# the base with ECOs 1 to 3 has no placement of its own: its change is timed at every corner before
-# and after routing, and its routed netlist is proved equal to its RTL synthesized again, which its
-# layout does not otherwise need
 prepare-revision:
 	$(MAKE) model
 	$(MAKE) gds final-picture views
 	$(MAKE) check-views check-pins
-ifeq ($(REVISION),base_eco3)
-	$(MAKE) metal-eco
-	$(MAKE) synth
-	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/6_final.v
-else
 	$(MAKE) check-placed
-endif
 	$(MAKE) check-floorplan
 	$(MAKE) check-clocks
 	$(MAKE) xcheck
@@ -184,7 +183,7 @@ signoff-only:
 # survivor on a loaded machine. The benches spend most of their time compiling one large file on a
 # single core, which keeps the lanes at about 15 busy threads. After a failure make starts nothing
 # new, and the lanes already running go on to their end before it exits.
-CI_LEVELS := final eco1 base_eco1 base_eco2 base_eco3
+CI_LEVELS := final eco1 base_eco1 base_eco2 base_eco4 final_eco4
 
 ci:
 	$(MAKE) -j 4 --output-sync=recurse ci-base-bench ci-final-layout $(addprefix ci-bench-,$(CI_LEVELS))
@@ -212,14 +211,17 @@ ci-final-layout: ci-base-layout final-src
 	$(MAKE) REVISION=final xcheck
 	$(MAKE) REVISION=final scan-check
 
-# bench and model cases of a later level, once its sources are applied
+# bench and model cases of a later level, once its sources are applied, and the bench again with every
+# assertion but seed_on_time kept on through the late windows
 define ci_bench
 ci-bench-$(1): $(2)
 	$$(SIGNOFF) run signoff/$(3).toml --only lock,design,bench -j $$(JOBS) --out build/signoff/ci_$(3)
 	$$(MAKE) REVISION=$(1) model
+	$$(MAKE) REVISION=$(1) bench-assertions
 endef
 $(eval $(call ci_bench,final,final-src,galium_acq_final))
 $(eval $(call ci_bench,eco1,eco1-src,galium_acq_final_eco1))
 $(eval $(call ci_bench,base_eco1,base-eco1-src,galium_acq_eco1))
 $(eval $(call ci_bench,base_eco2,base-eco2-src,galium_acq_eco2))
-$(eval $(call ci_bench,base_eco3,base-eco3-src,galium_acq_eco3))
+$(eval $(call ci_bench,base_eco4,base-eco4-src,galium_acq_eco4))
+$(eval $(call ci_bench,final_eco4,final-eco4-src,galium_acq_final_eco4))
