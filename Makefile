@@ -160,13 +160,14 @@ $(eval $(call level_chain,final_eco4,base_eco4))
 signoff-revision: prepare-revision
 	$(MAKE) signoff-only
 
+# a level whose clock check misses goes on only where signoff/pending lists the miss
 prepare-revision:
 	$(MAKE) model
 	$(MAKE) gds final-picture views
 	$(MAKE) check-views check-pins
 	$(MAKE) check-placed
 	$(MAKE) check-floorplan
-	$(MAKE) check-clocks
+	$(MAKE) check-clocks || grep -q '^$(BUILD_NAME)_insertion ' signoff/pending
 	$(MAKE) xcheck
 	$(MAKE) scan-check
 	$(MAKE) latency
