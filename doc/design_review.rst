@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work started,
 again after a second reading of the plan raised five more cases, a third
 time for the final revision's peak interpolation, once each for ECO 1 in
-the final revision and in the base, once for ECO 2 and once for ECO 3. Each
+the final revision and in the base, once each for ECO 2, ECO 3 and ECO 4. Each
 row gives the failing case, its severity, the fix, and the testbench run or
 layout run that covers it. Bench runs are named by their plusargs.
 
@@ -319,3 +319,47 @@ revision.
      - minor
      - The interface document gives the ``ENERGY`` words as undefined after a core reset in the middle of a run until a search writes them, in both revisions with the memory test.
      - the interface document (Registers); documents only, no run
+
+Review of ECO 4
+---------------
+
+These findings were raised on every revision up to the base with ECOs 1 to
+3. T1 to T3 are fixed in the RTL as ECO 4, signed off as ``galium_acq_eco4``
+and ``galium_acq_final_eco4``. T4 changes the project's clock check and the
+clock tree of the two new levels, and T5 the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - R2 for a look-back of 0: a coast from track with no look-back kept no restore point, so the coast after the next handoff kept the state that the handoff had corrected. After a two-bin carrier step and a timeout, its search found bin +1 at offset 128 instead of bin +2.
+     - serious
+     - The coast that keeps its state marks the last snapshot, and the coast after a handoff restores it and predicts forward, as every restore does.
+     - ``test=fades,seed=2``: look-back 0, a two-bin step, a handoff and a timeout; on the earlier RTL the second coast finds bin 1 and its handoff record differs from the model's, with ECO 4 it finds bin +2 in both revisions
+   * - T2
+     - A frame that passed without a record, or with an unlocked record ignored after a handoff, ran no prediction, so the next locked record was compared with the frame before. The timing state ended 1,357 samples off, and with the record 10 samples after its header, or after a frame without one, the next seed came after its sample.
+     - serious
+     - A sample up to 255 samples past 511 before the next frame's seed point, with no record taken, starts one prediction in track. A state further behind, from a record far behind the count, waits for the coast entry as before.
+     - ``test=records,seed=7``: the filed inputs A and B; on the earlier RTL ``X_T`` reads 1,357 samples early and ``seed_on_time`` fails, with ECO 4 the next header is 0 samples from the true one and the assertion stays on, in both revisions
+   * - T3
+     - ``STATUS`` took its state from the registered ``state_code`` and bits 2, 3 and the search count from the stage before, so a read in the cycle after a lost coast ends returned 0x0000000A.
+     - moderate
+     - Every field is read at the stage of the status pins, the search count from a copy registered beside them.
+     - ``test=ring,seed=5``: ``STATUS`` reads placed around the lost exit; on the earlier RTL a read returns 0x0000010A, with ECO 4 none shows coast with lost
+   * - T4
+     - The clock insertion limit was judged on the flow's own extraction, which reads lighter than sign-off's. On sign-off's parasitics three released levels read 3.017 to 3.097 ns.
+     - serious
+     - ``make check-clocks`` reads the views' extraction of each corner, as sign-off scales it. The ECO 4 levels ask each macro for less lead, and the final revision with ECOs 1 and 4 puts a wide rule on the tree above its leaves.
+     - ``make check-clocks`` on every level (``runs/20_eco4.rst``)
+   * - T5
+     - The late-window runs switched off every assertion of the design while they forced a late seed, so none checked those spans.
+     - moderate
+     - The bench switches off the concurrent assertions only, which is as narrow as sign-off's bench and simulator allow, and ``make bench-assertions`` keeps ``seed_on_time`` alone off.
+     - ``make bench-assertions`` on every level (``runs/19_late_window_assertions.rst``)
+

@@ -2,7 +2,7 @@ Galium-ACQ integration
 ======================
 
 Galium-ACQ is delivered as a hard block with its own supply grid and its pins
-on the die edge. It ships in six revisions that share the outline, the pins
+on the die edge. It comes in eight revisions that share the outline, the pins
 and the supply stripes, so the chip and the neighbouring blocks are built
 once against the base and take any of them without change. This manual gives
 what the chip needs to place, supply, clock, constrain and test the block.
@@ -34,13 +34,25 @@ fill included, and the clock tree, outline, pins and grid are unchanged. The
 masks that change from the base with ECOs 1 and 2 are Metal1, Via1, Metal2,
 Via2 and Metal3, and on Metal1 only the landing pads of Via1 cuts. Via3,
 Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 are
-unchanged, so a new run of wafers needs five new masks. Until the
-interpolation is qualified the chip takes the base with ECOs 1 to 3, in
-place of the base with ECO 1 and of the base with ECOs 1 and 2. The final
-revision with ECO 1 has neither the memory test nor the spare cells, so ECOs
-2 and 3 must first be carried to it as a sign-off level of its own before
-the chip can take it. That level has not been made, so the figures of the
-final revision with ECO 1 below are those of the level without ECOs 2 and 3.
+unchanged, so a new run of wafers from the base with ECOs 1 and 2 needs five
+new masks.
+
+ECO 4 mends three faults that every earlier revision keeps (specification,
+Predictor restart, frames without a record and STATUS). A coast after a
+handoff with a look-back of 0 starts from the state that the handoff
+corrected. A frame that passes without a record leaves the predictor a frame
+off, and its next seed can come after its sample. A ``STATUS`` read in the
+cycle after a lost coast ends shows coast together with lost. The base with
+ECOs 1 to 4 (``galium_acq_eco4``) takes ECO 4 into the base with ECOs 1 to 3,
+and the final revision with ECOs 1 and 4 (``galium_acq_final_eco4``) into the
+final revision with ECO 1. Both are laid out in full on the base's floorplan
+with the base's outline, pins and grid, so they need a full mask set. Until
+the interpolation is qualified the chip takes the base with ECOs 1 to 4, in
+place of every earlier base revision. With ECO 4 the demodulator may leave a
+frame without a record in track (interface, Measurement record). The final
+revision with ECOs 1 and 4 has neither the memory test nor the spare cells,
+so ECOs 2 and 3 must first be carried to it as a sign-off level of its own
+before the chip can take it. That level has not been made.
 
 .. list-table::
    :header-rows: 1
@@ -51,6 +63,18 @@ final revision with ECO 1 below are those of the level without ECOs 2 and 3.
      - Memory test and spare cells
      - ``core_clk`` insertion, slow corner, registers mean (max)
      - Handoff latency
+   * - base with ECOs 1 to 4
+     - ``galium_acq_eco4``
+     - no
+     - yes
+     - 2.179 ns (2.429 ns)
+     - 70 cycles
+   * - final revision with ECOs 1 and 4
+     - ``galium_acq_final_eco4``
+     - yes
+     - no
+     - 2.334 ns (2.556 ns)
+     - 94 cycles
    * - base with ECOs 1 to 3
      - ``galium_acq_eco3``
      - no
@@ -78,7 +102,9 @@ final revision with ECO 1 below are those of the level without ECOs 2 and 3.
 
 The insertion delays come from each level's views (Clocks). The base with
 ECOs 1 to 3 keeps the clock tree of the base with ECOs 1 and 2, and
-``make check-clocks`` reads the same arrivals on both. The base with
+``make check-clocks`` reads the same arrivals on both. The two levels with
+ECO 4 ask less lead of the macros, so their registers come 75 ps (base) and
+197 ps (final) earlier at the mean than the levels that they replace. The base with
 ECOs 1 and 2 reaches its registers 199 ps earlier at the mean than the base
 with ECO 1, and the final revision with ECO 1 78 ps later, so the chip's
 clock tree must be balanced to the revision that it takes. No revision from
@@ -275,6 +301,8 @@ these delays as their clock-tree arcs.
      - Final with ECO 1, registers min / mean / max (ns)
      - Base with ECO 1, registers min / mean / max (ns)
      - Base with ECOs 1 and 2, registers min / mean / max (ns)
+     - Base with ECOs 1 to 4, registers min / mean / max (ns)
+     - Final with ECOs 1 and 4, registers min / mean / max (ns)
    * - ``core_clk``
      - slow
      - 2.290 / 2.420 / 2.730
@@ -283,6 +311,8 @@ these delays as their clock-tree arcs.
      - 2.371 / 2.531 / 2.881 (macros 1.310 to 1.475)
      - 2.315 / 2.453 / 2.789 (macros 1.225 to 1.407)
      - 2.086 / 2.254 / 2.768 (macros 1.031 to 1.208)
+     - 2.065 / 2.179 / 2.429 (macros 1.078 to 1.301)
+     - 2.148 / 2.334 / 2.556 (macros 1.118 to 1.403)
    * - ``core_clk``
      - typical
      - 1.472 / 1.546 / 1.699
@@ -291,6 +321,8 @@ these delays as their clock-tree arcs.
      - 1.493 / 1.612 / 1.871 (macros 0.828 to 0.952)
      - 1.489 / 1.577 / 1.792 (macros 0.789 to 0.939)
      - 1.335 / 1.460 / 1.847 (macros 0.671 to 0.790)
+     - 1.317 / 1.407 / 1.581 (macros 0.698 to 0.832)
+     - 1.352 / 1.504 / 1.670 (macros 0.699 to 0.904)
    * - ``core_clk``
      - fast
      - 1.010 / 1.062 / 1.162
@@ -299,6 +331,8 @@ these delays as their clock-tree arcs.
      - 1.016 / 1.102 / 1.304 (macros 0.563 to 0.659)
      - 1.021 / 1.087 / 1.242 (macros 0.550 to 0.672)
      - 0.915 / 1.010 / 1.313 (macros 0.471 to 0.555)
+     - 0.887 / 0.974 / 1.128 (macros 0.486 to 0.587)
+     - 0.905 / 1.032 / 1.165 (macros 0.469 to 0.621)
    * - ``ring_clk``
      - slow
      - 0.433 / 0.442 / 0.447
@@ -307,6 +341,8 @@ these delays as their clock-tree arcs.
      - 0.604 / 0.610 / 0.623
      - 0.568 / 0.572 / 0.576
      - 0.620 / 0.627 / 0.633
+     - 0.576 / 0.581 / 0.588
+     - 0.583 / 0.588 / 0.596
    * - ``ring_clk``
      - typical
      - 0.292 / 0.298 / 0.302
@@ -315,6 +351,8 @@ these delays as their clock-tree arcs.
      - 0.384 / 0.389 / 0.396
      - 0.364 / 0.372 / 0.376
      - 0.388 / 0.394 / 0.399
+     - 0.373 / 0.381 / 0.390
+     - 0.371 / 0.377 / 0.382
    * - ``ring_clk``
      - fast
      - 0.213 / 0.220 / 0.225
@@ -323,6 +361,8 @@ these delays as their clock-tree arcs.
      - 0.258 / 0.262 / 0.270
      - 0.250 / 0.257 / 0.263
      - 0.255 / 0.260 / 0.265
+     - 0.260 / 0.271 / 0.282
+     - 0.248 / 0.255 / 0.259
 
 The delays were measured by ``make views`` on the routed database, at the
 kit's slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
@@ -340,7 +380,9 @@ record of the base with ECO 1); its mean at the slow corner is 33 ps later
 than the base's. The column of the base with ECOs 1 and 2 comes from ``make
 REVISION=base_eco2 views`` on its layout after the ECOs on its routed
 database (run record of the ECOs on the routed base with ECOs 1 and 2); its
-mean at the slow corner is 199 ps earlier than the base with ECO 1's.
+mean at the slow corner is 199 ps earlier than the base with ECO 1's. The
+columns of the two levels with ECO 4 come from their own ``make views`` runs
+on the layouts of their record (run record of ECO 4).
 Sign-off's mean arrival, which counts an ``sg13g2_buf_4`` driving the clock
 pin, is about 0.08 ns later for both clocks (2.50 ns for ``core_clk`` and
 0.53 ns for ``ring_clk`` at the slow corner).
@@ -759,8 +801,13 @@ Known limitations and open items
 --------------------------------
 
 - Each later revision's abstract was compared with the base's by ``make
-  REVISION=... check-pins`` (final, eco1, base_eco1 and base_eco2): 309 pins
-  in each, 0 differences.
+  REVISION=... check-pins`` (final, eco1, base_eco1, base_eco2, base_eco4 and
+  final_eco4): 309 pins in each, 0 differences.
+- On sign-off's parasitics the latest register of the final revision, the
+  final revision with ECO 1 and the base with ECO 1 as released comes at
+  3.033, 3.097 and 3.017 ns at the slow corner, over the 3.0 ns limit. The
+  base, the base with ECOs 1 and 2 and both levels with ECO 4 meet it (2.951,
+  2.997, 2.639 and 2.769 ns).
 - Scan capture (``test_mode`` high, ``scan_en`` low) has no constraint set
   of its own. Its data paths are timed in ``func`` at a shorter period and
   the direct action of the reset pins in ``shift``, but capture at the
@@ -768,9 +815,9 @@ Known limitations and open items
 - In the base, the final revision and both revisions with ECO 1 the SRAM
   arrays cannot be tested by a memory BIST, because their BIST inputs are
   tied off (Memory test).
-- The final revision with ECO 1 has neither the memory test nor the spare
-  cells. ECOs 2 and 3 must be carried to it as a sign-off level of its own
-  before the chip can take it with the interpolation.
+- The final revision with ECOs 1 and 4 has neither the memory test nor the
+  spare cells. ECOs 2 and 3 must be carried to it as a sign-off level of its
+  own before the chip can take it with the interpolation.
 - The TopMetal2 straps are an assumption until chip integration places its
   grid. Straps at another pitch or position need a new IR analysis.
 - Density was not checked at the block's sign-off. TopMetal1 covers 5.7% of

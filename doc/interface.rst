@@ -185,7 +185,8 @@ high.
 ``meas_ready`` is low during a core reset and until the fourth rising edge of
 ``core_clk`` after it ends, so the first record can be taken at the fifth
 (Resets). In the tracking state it is low while the predictor is busy with the
-previous record. In every other state it is high, and records are accepted
+previous record, and with ECO 4 also while it predicts over a frame that had
+no record. In every other state it is high, and records are accepted
 and dropped, apart from the first locked record in the idle state, which
 starts tracking. It is also low in the cycle in which ``handoff_valid`` is
 high, and for one cycle after each record taken in idle or tracking. A record
@@ -198,6 +199,19 @@ the seed point of the next frame (the next header start less 256 samples),
 because the update and prediction must be done before the NCO reaches that
 point. The demodulator normally sends a record shortly after the header it
 describes, which leaves most of a frame.
+
+In the revisions with ECO 4 a frame may pass without a record. When its
+record is not taken by that point, the engine predicts one frame ahead, and
+``meas_ready`` is low for about 100 cycles while it does. A locked record in
+tracking therefore describes the frame after the last updated one, or the
+frame after each that passed without a record. After a handoff the engine
+tracks the frame after the detected one, so the first locked record after a
+handoff describes that frame, or a later one once that frame has passed
+without a locked record. An unlocked record ignored after a handoff counts
+as no record. In the revisions without ECO 4 every locked record in tracking
+must describe the frame after the last updated one, and after a handoff the
+frame after the detected one: a record of a later frame leaves the timing
+state a frame off.
 
 The engine keeps no timestamp of a record's arrival. The state machine
 reacts to where the record falls in the sample stream only at the coast
@@ -465,7 +479,7 @@ timeout follows the register at once in every revision.
      - ``STATUS``
      - RO
      -
-     - 1:0 state (0 idle, 1 track, 2 coast), 2 window open, 3 lost, 15:8 searches completed since the last coast entry
+     - 1:0 state (0 idle, 1 track, 2 coast), 2 window open, 3 lost, 15:8 searches completed since the last coast entry; with ECO 4 every field is read at the stage of the status pins, without it bits 2, 3 and 15:8 lead bits 1:0 by a cycle, so one read in the cycle after a lost coast ends shows 0x0000000A
    * - 0x0011
      - ``PEAK``
      - RO

@@ -52,7 +52,9 @@ Idle
 Track
    Every locked record runs one Kalman update and one prediction, and the
    updated state is written as a snapshot. An unlocked record, or no record
-   for the configured number of frames, starts a coast.
+   for the configured number of frames, starts a coast. With ECO 4 a frame
+   that passes without a record runs one prediction, so the next record is
+   compared with the frame that it describes (Frames without a record).
 
 Coast
    The predictor restores the snapshot taken the configured number of frames
@@ -218,7 +220,10 @@ a snapshot is restored and 14 when none is. The first loop test follows 7
 cycles later and each further one 8 cycles after the one before, one per
 prediction. With a restore the test after *n* predictions thus comes 28 +
 8\ *n* cycles after the entry. The base revision with ECO 1 compares every
-test one cycle earlier. After the final revision's test that ends the loop the
+test one cycle earlier. With ECO 4 a coast command that meets a prediction for a
+frame without a record starts when that prediction ends, up to about 100
+cycles later, and its tests move by as much. The live count still counts
+from the entry. After the final revision's test that ends the loop the
 command needs the following steps before the window can be armed:
 
 .. list-table::
@@ -343,10 +348,15 @@ variances and the frame number of one frame after its update. The predictor
 counts the snapshots written since tracking last started from a locked
 record, saturating at 63. The first locked record after a handoff starts the
 count again. At a coast entry from tracking it restores the slot
-written *k* = min(look-back, count) frames ago, or keeps its current state
+written *k* = min(look-back, count) updates ago, or keeps its current state
 when *k* is zero, so it never reads a slot that was not written. A coast
 entry from the interval after a handoff restores the same point as the coast
-before it.
+before it. With ECO 4 a coast that keeps its state marks the last snapshot,
+and the coast after the next handoff restores that snapshot and predicts
+forward from it. Without ECO 4 that coast keeps the state that the handoff
+corrected, so with a look-back of 0 a false detection becomes its starting
+point. A frame without a record writes no slot, so with ECO 4 the slot *k*
+updates back can lie more than *k* frames back.
 
 Signal path
 -----------
@@ -1264,6 +1274,66 @@ away and back. Hold through the gate is 1.587 ns at the slow corner and
 of the base revision with ECOs 1 and 2 (setup 0.057 ns and hold 0.010 ns at
 the slow corner, hold 0.049 ns typical and 0.018 ns fast), on paths that the
 change does not touch.
+
+Predictor restart, frames without a record and STATUS (ECO 4)
+-------------------------------------------------------------
+
+ECO 4 mends three faults of the RTL and is made to the base revision with
+ECOs 1 to 3 (sign-off level ``galium_acq_eco4``) and to the final revision
+with ECO 1 (``galium_acq_final_eco4``). Each level is laid out in full on the
+base's floorplan and signed off on the limits of the level that it replaces.
+The releases up to 1.3 and the base with ECOs 1 to 3 keep the three faults.
+
+Coast after a handoff with a look-back of 0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A coast from track with min(look-back, count) = 0 keeps its current state,
+which is the last snapshot advanced by one prediction, and marks that
+snapshot as its restore point. A coast from the interval after a handoff
+restores the point of the coast before it, so after a look-back of 0 it
+loads that snapshot and predicts forward to its target, as every restore
+does. The count is never 0 at a coast from track, because the first locked
+record writes a snapshot and the memory test runs only in idle, and an
+assertion holds this.
+
+Frames without a record
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In track the state describes the frame whose record is awaited, and its seed
+point *S* is the one that the last command handed to the NCO. A record for
+that frame is due by *S* + *L* - 512, 512 samples before the next frame's
+seed point. When a sample whose index lies 0 to 255 samples past
+*S* + *L* - 511 arrives in track while no record is held and no predictor
+command is pending, the control unit starts one prediction. It advances the
+state to the next frame and seeds it at *S* + *L*, at least 256 samples
+ahead, so the next due point follows by itself. The prediction writes no
+snapshot, leaves the missing-record timeout counting and takes about 100
+cycles, during which ``meas_ready`` is low. A timeout that falls due first
+starts the coast, and a coast command waits for a prediction in flight.
+
+A record taken after the due point therefore describes a later frame, and a
+locked one is updated against the frame that the state then describes. The
+interval after a handoff is track too. The handoff steps the state to the
+frame after the detected one (its phase becomes *x*\ :sub:`p` + *x*\ :sub:`f`
+*L*), so the first locked record after a handoff describes that frame, or a
+later one when that frame passed without a locked record.
+
+A state whose due point lies more than 255 samples behind the sample count
+is not stepped in track. It comes from a record far behind the count, a
+fault of the demodulator that shows at the next coast entry as ECO 1
+describes. Without ECO 4 no frame is stepped in track, so a record after a
+frame without one is compared with the earlier frame, which leaves the
+timing state a frame off, and the next seed can lie behind the sample count.
+
+STATUS of one stage
+~~~~~~~~~~~~~~~~~~~
+
+Every field of ``STATUS`` is taken from the stage of the status pins: the
+state from ``state_code``, the window and lost bits from the status outputs,
+and the search count from a copy registered beside them. A read therefore
+shows one state of the engine. Without ECO 4 bits 2 and 3 and the search
+count are a cycle ahead of the state field, so a read in the cycle after a
+lost coast ends returns 0x0000000A, coast together with lost.
 
 Size
 ----
