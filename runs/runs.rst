@@ -345,3 +345,12 @@ corner scale on the capacitance, so they are not sign-off's slacks.
      - not routed
      - not read
      - 19_late_window_assertions
+   * - base with ECOs 1 to 4 and final with ECOs 1 and 4, laid out in full with less macro lead, the whole sign-offs from a clean clone
+     - SIGNOFF PASS, each
+     - +0.090, +0.041
+     - 0
+     - +0.022, +0.029, sign-off
+     - no gcell edge with more wires than tracks at global route, in either
+     - 0
+     - 52.6% and 54.0% synthesized, 59.1% and 59.9% routed
+     - 20_eco4

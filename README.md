@@ -10,7 +10,7 @@ derotator, sends a handoff record and replays the captured samples to the
 demodulator.
 
 The block is one flat design, `galium_acq`, in IHP SG13G2 at 137 MHz, with
-14 SRAM macros. It ships in six revisions with the same outline, pins and
+14 SRAM macros. It comes in eight revisions with the same outline, pins and
 supply grid. The base is the first. The final revision adds three-point
 interpolation of the detected peak over the bins and offsets beside it and
 hands 12-bit fractional corrections to the predictor and the handoff record.
@@ -18,25 +18,27 @@ ECO 1 adds a second term to the coast target test, so that no first window is
 armed late, a lost exit for a restored state far ahead of the sample count,
 and the frame length held for each predictor command. It is made to both: the
 final revision with ECO 1 (sign-off level `galium_acq_final_eco1`) and the
-base with ECO 1 (`galium_acq_eco1`). The chip takes the base with ECO 1 until
-the interpolation is qualified, and then the final revision with ECO 1
-(`doc/integration.rst`). The base and the final revision as released keep the
-late-window hazard (specification, Coast entry). ECO 2 adds an at-speed
+base with ECO 1 (`galium_acq_eco1`). The base and the final revision as
+released keep the late-window hazard (specification, Coast entry). ECO 2 adds an at-speed
 memory test of all 14 macros, started and read through the register ring,
 and 44 clusters of spare cells to the base with ECO 1 (`galium_acq_eco2`,
 `REVISION=base_eco2`), with no new pin. ECO 3 refuses a memory test start
-while a replay is active (`galium_acq_eco3`, `REVISION=base_eco3`). It is
-made in metal only on the routed layout of the base with ECOs 1 and 2, with
-two of its spare cells, and changes the Metal1, Via1, Metal2, Via2 and
-Metal3 masks; every cell, fill included, and every layer from Via3 up stay
-as they are. Until the interpolation is qualified the chip takes the base
-with ECOs 1 to 3.
+while a replay is active (`galium_acq_eco3`). It was made in metal only on
+the routed layout of the base with ECOs 1 and 2, with two of its spare
+cells. ECO 4 mends three faults that every earlier revision keeps: a coast
+after a handoff with a look-back of 0 now restores the pre-fade snapshot, a
+frame that passes without a record runs one prediction, and `STATUS` is read
+at the stage of the status pins. It is made to the base with ECOs 1 to 3
+(`galium_acq_eco4`, `REVISION=base_eco4`) and to the final revision with
+ECO 1 (`galium_acq_final_eco4`, `REVISION=final_eco4`), each laid out in
+full on the base's floorplan. Until the interpolation is qualified the chip
+takes the base with ECOs 1 to 4, and the final revision needs ECOs 2 and 3
+first (`doc/integration.rst`).
 
-![Routed layout of the base with ECOs 1 and 2](doc/images/galium_acq_eco2_routed.png)
+![Routed layout of the base with ECOs 1 to 4](doc/images/galium_acq_eco4_routed.png)
 
-The picture is the routed base with ECOs 1 and 2. The base with ECOs 1 to 3
-differs from it in six nets on Metal2 and Metal3
-(`doc/images/galium_acq_eco3_metal_eco.png`, `runs/18_base_eco3.rst`).
+The picture is the routed base with ECOs 1 to 4, from the layout of its
+recorded sign-off (`runs/20_eco4.rst`).
 
 ## Targets and results
 
@@ -44,55 +46,68 @@ Figures are from the whole sign-off run of each level that wrote its row of
 `runs/signoff.csv` (base and final: `runs/07_final_signoff.rst`; final with
 ECO 1: `runs/09_eco1.rst`; base with ECO 1: `runs/11_base_eco1.rst`; base
 with ECOs 1 and 2: `runs/17_base_eco2_eco.rst`; base with ECOs 1 to 3:
-`runs/18_base_eco3.rst`) unless the last column names
-another run. The release 1.2 run read every figure of the first four levels
+`runs/18_base_eco3.rst`; both levels with ECO 4: `runs/20_eco4.rst`) unless
+the last column names another run. The release 1.2 run read every figure of the first four levels
 again (`runs/12_release_1_2.rst`).
 
-| Target | Limit | Base | Final | Final with ECO 1 | Base with ECO 1 | Base with ECOs 1 and 2 | Base with ECOs 1 to 3 | Run |
-|---|---|---|---|---|---|---|---|---|
-| layout built from commit | | `6025967` | `6025967` | `99fd503` | `8add28d` | `add5179` | `02cbebf` | later commits change no layout input of the level |
-| setup slack, `core_clk` 7.30 ns, slow corner, both modes | >= 0 | +0.149 ns | +0.056 ns | +0.197 ns | +0.122 ns | +0.057 ns | +0.057 ns | sign-off |
-| hold slack, fast corner, both modes | >= 0 | +0.031 ns | +0.016 ns | +0.012 ns | +0.049 ns | +0.018 ns (slow corner +0.010 ns) | +0.018 ns (slow corner +0.010 ns) | sign-off |
-| throughput | 136.9 samples per us | 136.99 | 136.99 | 136.99 | 136.99 | 136.99 | 136.99 | bench `test=workload,seed=1` |
-| handoff latency | at most 112 cycles | 70 | 94 | 94 | 70 | 70 | 70 | bench `test=workload,seed=1` |
-| memory test faults found | 100% | | | | | 100% (98 of 98) | 100% (98 of 98) | bench `test=mbist,seed=10` |
-| clock insertion delay, slow corner | at most 3.0 ns | 2.860 ns | 2.922 ns | 2.953 ns | 2.891 ns | 2.842 ns | 2.842 ns | `make check-clocks` |
-| macro clock lead over their registers | at least 0.7 ns | 1.003 ns | 0.977 ns | 0.934 ns | 0.990 ns | 1.002 ns, BIST clock pins included | 1.002 ns, BIST clock pins included | `make check-clocks` |
-| static IR drop per rail, at the assumed TopMetal2 crossings | 3% | 0.149% | 0.111% | 0.111% | 0.160% | 0.111% | 0.111% | sign-off |
-| power at the workload | | 41.3 mW | 45.1 mW | 45.7 mW | 41.3 mW | 44.5 mW | 44.5 mW | sign-off |
-| power and IR drop of a memory test run | 3% | | | | | 124.4 mW, 0.134% |  | sign-off `power` and `ir`, `signoff/galium_acq_eco2_mbist_power.toml` |
-| outline (die area) | 3,512,000 to 3,514,000 um2 | 3,513,067 um2 | 3,513,067 um2 | 3,513,067 um2 | 3,513,067 um2 | 3,513,067 um2 | 3,513,067 um2 | sign-off goal |
-| pins and outline against the base | unchanged | | 0 differences | 0 differences | 0 differences | 0 differences | 0 differences | sign-off `frozen`, `make check-pins` |
-| utilization at synthesis, flip-flops at scan size | about 51% base, 55% final | 51.0% | 53.6% | 53.8% | 51.3% | 52.4% | 52.4% | `make utilization` |
-| utilization routed, without fill | | 56.4% | 59.6% | 59.9% | 56.9% | 58.8% | 58.8% | `make utilization` |
-| band density after placement | below about 70% | 62.6% | 66.4% | 67.3% | 62.7% | 65.2% | 65.2% (cells of the base with ECOs 1 and 2) | `make check-floorplan`, release 1.2 run; the base with ECOs 1 and 2 in its layout run (run record Base with ECOs 1 and 2) |
-| band density routed | | 64.8% | 69.6% | | | 68.0% | 68.0% | on the routed DEF: the base and the final in the run record Final revision layout, the base with ECOs 1 and 2 in its layout run; no record gives the two levels with ECO 1 alone |
-| lane channels after placement | at most 78% in the base with ECOs 1 and 2 | | | | | 73.9%, 73.1% | 77.4%, 77.8% routed | `make check-floorplan` |
-| DRC (main rules), LVS, antennas, routing | clean | clean | clean | clean | clean | clean | clean | sign-off |
-| coverage, lines and branches | 90% | 99.09%, 98.84% | 99.26%, 99.02% | 99.27%, 99.03% | 99.11%, 98.86% | 99.23%, 99.03% | 99.23%, 99.03% | sign-off |
-| mutants, all and control | 85%, 70% | 28 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 28 of 30, 16 of 20 | 28 of 30, 17 of 20 | 29 of 30, 17 of 20 | release 1.1 run (`runs/10_release_1_1.rst`) for the first three; the base reads 16 of 20 control in a run where sign-off does not set mutant 108 aside, as in the base with ECO 1's recorded run (`runs/11_base_eco1.rst`) |
+| Target | Limit | Base | Final | Final with ECO 1 | Base with ECO 1 | Base with ECOs 1 and 2 | Base with ECOs 1 to 3 | Base with ECOs 1 to 4 | Final with ECOs 1 and 4 | Run |
+|---|---|---|---|---|---|---|---|---|---| --- | --- |---|
+| layout built from commit | | `6025967` | `6025967` | `99fd503` | `8add28d` | `add5179` | `02cbebf` | `9cfb648` | `9cfb648` | later commits change no layout input of the level |
+| setup slack, `core_clk` 7.30 ns, slow corner, both modes | >= 0 | +0.149 ns | +0.056 ns | +0.197 ns | +0.122 ns | +0.057 ns | +0.057 ns | +0.090 ns | +0.041 ns | sign-off |
+| hold slack, fast corner, both modes | >= 0 | +0.031 ns | +0.016 ns | +0.012 ns | +0.049 ns | +0.018 ns (slow corner +0.010 ns) | +0.018 ns (slow corner +0.010 ns) | +0.022 ns | +0.029 ns | sign-off |
+| throughput | 136.9 samples per us | 136.99 | 136.99 | 136.99 | 136.99 | 136.99 | 136.99 | 136.99 | 136.99 | bench `test=workload,seed=1` |
+| handoff latency | at most 112 cycles | 70 | 94 | 94 | 70 | 70 | 70 | 70 | 94 | bench `test=workload,seed=1` |
+| memory test faults found | 100% | | | | | 100% (98 of 98) | 100% (98 of 98) | 100% (98 of 98) |  | bench `test=mbist,seed=10` |
+| clock insertion delay, slow corner, on sign-off's parasitics | at most 3.0 ns | 2.951 ns | 3.033 ns (over) | 3.097 ns (over) | 3.017 ns (over) | 2.997 ns | 2.997 ns, the tree of the base with ECOs 1 and 2 | 2.639 ns | 2.769 ns | `make check-clocks` on the views' extraction, `runs/20_eco4.rst`; the three misses are listed in `signoff/pending` |
+| macro clock lead over their registers, on sign-off's parasitics | at least 0.7 ns | 1.021 ns | 0.990 ns | 0.940 ns | 1.027 ns | 1.020 ns, BIST clock pins included | 1.020 ns, BIST clock pins included | 0.872 ns, BIST clock pins included | 0.829 ns | `make check-clocks`, `runs/20_eco4.rst` |
+| static IR drop per rail, at the assumed TopMetal2 crossings | 3% | 0.149% | 0.111% | 0.111% | 0.160% | 0.111% | 0.111% | 0.114% | 0.129% | sign-off |
+| power at the workload | | 41.3 mW | 45.1 mW | 45.7 mW | 41.3 mW | 44.5 mW | 44.5 mW | 44.4 mW | 44.1 mW | sign-off |
+| power and IR drop of a memory test run | 3% | | | | | 124.4 mW, 0.134% |  |  |  | sign-off `power` and `ir`, `signoff/galium_acq_eco2_mbist_power.toml` |
+| outline (die area) | 3,512,000 to 3,514,000 um2 | 3,513,067 um2 | 3,513,067 um2 | 3,513,067 um2 | 3,513,067 um2 | 3,513,067 um2 | 3,513,067 um2 | 3,513,067 um2 | 3,513,067 um2 | sign-off goal |
+| pins and outline against the base | unchanged | | 0 differences | 0 differences | 0 differences | 0 differences | 0 differences | 0 differences | 0 differences | sign-off `frozen`, `make check-pins` |
+| utilization at synthesis, flip-flops at scan size | about 51% base, 55% final | 51.0% | 53.6% | 53.8% | 51.3% | 52.4% | 52.4% | 52.6% | 54.0% | `make utilization` |
+| utilization routed, without fill | | 56.4% | 59.6% | 59.9% | 56.9% | 58.8% | 58.8% | 59.1% | 59.9% | `make utilization` |
+| band density after placement | below about 70% | 62.6% | 66.4% | 67.3% | 62.7% | 65.2% | 65.2% (cells of the base with ECOs 1 and 2) | 65.7% | 67.7% | `make check-floorplan`, release 1.2 run; the base with ECOs 1 and 2 in its layout run (run record Base with ECOs 1 and 2) |
+| band density routed | | 64.8% | 69.6% | | | 68.0% | 68.0% | 68.4% | 70.4% | on the routed DEF: the base and the final in the run record Final revision layout, the base with ECOs 1 and 2 in its layout run; no record gives the two levels with ECO 1 alone |
+| lane channels after placement | at most 78% in the base with ECOs 1 and 2 | | | | | 73.9%, 73.1% | 77.4%, 77.8% routed | 73.9%, 74.8% | 65.4%, 69.8% | `make check-floorplan` |
+| DRC (main rules), LVS, antennas, routing | clean | clean | clean | clean | clean | clean | clean | clean | clean | sign-off |
+| coverage, lines and branches | 90% | 99.09%, 98.84% | 99.26%, 99.02% | 99.27%, 99.03% | 99.11%, 98.86% | 99.23%, 99.03% | 99.23%, 99.03% | 99.24%, 99.03% | 99.28%, 99.04% | sign-off |
+| mutants, all and control | 85%, 70% | 28 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 28 of 30, 16 of 20 | 28 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | release 1.1 run (`runs/10_release_1_1.rst`) for the first three; the base reads 16 of 20 control in a run where sign-off does not set mutant 108 aside, as in the base with ECO 1's recorded run (`runs/11_base_eco1.rst`) |
 
-| Size | Base | Final | Final with ECO 1 | Base with ECO 1 | Base with ECOs 1 and 2 | Base with ECOs 1 to 3 |
-|---|---|---|---|---|---|---|
-| requirements' estimate | 30,500 cells | 33,000 cells | 33,000 cells | 30,500 cells | 30,500 cells | 30,500 cells |
-| planned size | 55,930 cells | about 60,000 cells | about 60,000 cells | about 56,270 cells | at most 64,000 cells | at most 64,000 cells |
-| synthesized | 55,930 cells | 59,499 cells | 59,849 cells | 56,356 cells | 57,357 cells | 57,384 cells |
+| Size | Base | Final | Final with ECO 1 | Base with ECO 1 | Base with ECOs 1 and 2 | Base with ECOs 1 to 3 | Base with ECOs 1 to 4 | Final with ECOs 1 and 4 |
+|---|---|---|---|---|---|---|---|---|
+| requirements' estimate | 30,500 cells | 33,000 cells | 33,000 cells | 30,500 cells | 30,500 cells | 30,500 cells | 30,500 cells | 33,000 cells |
+| planned size | 55,930 cells | about 60,000 cells | about 60,000 cells | about 56,270 cells | at most 64,000 cells | at most 64,000 cells | at most 64,000 cells | about 60,000 cells |
+| synthesized | 55,930 cells | 59,499 cells | 59,849 cells | 56,356 cells | 57,357 cells | 57,384 cells | 57,576 cells | 60,186 cells |
 
 The planned size is the base's measured count, because one energy macro per
 bin holds `BINS` at 8, where each bin costs about 2,670 cells against the
 estimate's budget (`runs/01_first_synthesis.rst`). The final's adds the
 interpolation, and ECO 1 adds about 400 cells to either. ECO 2's memory test
-adds about 1,000 at synthesis, and its 1,056 spare cells are added in layout.
+adds about 1,000 at synthesis, and its 1,056 spare cells are added in layout. ECO 4 adds about
+200 cells to the base with ECOs 1 to 3 and about 340 to the final revision
+with ECO 1.
 
 ## Status
 
-The base with ECOs 1 to 3 is made and signed off: its whole sign-off with
-`--record` from a clean clone ended in `SIGNOFF PASS galium_acq_eco3: 30 passed; not applicable: rebuilt, levels, faults, record` (`runs/18_base_eco3.rst`).
-Its frozen table against the routed base with ECOs 1 and 2 passed with no
-exception: no cell added, removed, resized or moved, 6 nets routed again,
-and Via3 to TopMetal2 unchanged. Release 1.4, the release run of all six
-levels from a clean checkout of one tagged commit, has not been run yet, so
-no tag `v1.4` is set and the released revisions are those of release 1.3.
+Both levels with ECO 4 are made and signed off. Their whole sign-offs with
+`--record`, from one clean clone of `9cfb648` beside the locked limits with
+an empty build folder, ended in
+
+    SIGNOFF PASS galium_acq_eco4: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS galium_acq_final_eco4: 30 passed; not applicable: rebuilt, levels, faults, record
+
+(`runs/20_eco4.rst`). Each new bench case fails on the RTL before the mend,
+with the new bench and model, in both revisions. Clock insertion on
+sign-off's parasitics is 2.639 ns and 2.769 ns. No release has been run
+since release 1.3, so no new tag is set and the released revisions are
+those of release 1.3.
+
+The base with ECOs 1 to 3 was signed off with `--record` (`SIGNOFF PASS
+galium_acq_eco3: 30 passed`, `runs/18_base_eco3.rst`) but never released.
+The base with ECOs 1 to 4 takes its RTL and is laid out in full, so that
+level and its metal-only ECO scripts (`flow/base_eco3`) are no longer part
+of `make signoff` or CI; they run at commit `e033a36`.
 
 Release 1.3 adds the base with ECOs 1 and 2. The four earlier levels ended in
 `SIGNOFF PASS` with the release bars from a clean checkout of `d6d7b7a`
@@ -145,8 +160,21 @@ The kit's DRC runs with its main rules only, as a release of this size runs
 it, and density was not checked.
 
 Open items:
-- Release 1.4 is not run (see above).
-- Base with ECOs 1 to 3: the bench case shows the start accepted during a
+- Clock insertion on sign-off's parasitics misses 3.0 ns on three released
+  levels: the final revision (3.033 ns), the final revision with ECO 1
+  (3.097 ns) and the base with ECO 1 (3.017 ns). They are kept as released
+  and listed in `signoff/pending`; the levels with ECO 4 replace them.
+- ECO 4: the model runs a missed frame's prediction at the due sample and
+  does not model the predictor's busy time, which only records far behind
+  the count could expose; no case checks that snapshots written after a
+  missed frame lie on the grid for a later restore; the base's `STATUS`
+  case places its reads by two measured constants (read landing 39 and lost
+  exit 27 cycles), settled only as a pair. The final revision with ECOs 1 and 4 meets setup by
+  0.041 ns. The mutants that survive in both levels are those of the
+  earlier levels (a lane's `read_issue` reset, the NCO's `derot_valid` reset
+  and two bits of a lane's gate enable), argued as before, not proved
+  (`runs/20_eco4.rst`).
+- Base with ECOs 1 to 3 (not built at this commit): the bench case shows the start accepted during a
   held replay on the base with ECOs 1 and 2, but none of the further effects
   that the plan expected, because a coast entry truncates the replay; the
   12 runs take 38.8 to 44.4 s against sign-off's 40 s guideline (42 s in the recorded run); the walking
@@ -228,40 +256,38 @@ reference model's cases and the base's flow through placement with its own
 checks, the equivalence check of the placed netlist, the early sign-off, the
 four-state reset check and the scan shift check, and then the final's flow
 through placement on the base's floorplan with the same checks. The other two
-run the bench through the sign-off command and the model cases of the final
-revision, both revisions with ECO 1, the base with ECOs 1 and 2 and the base
-with ECOs 1 to 3. Sign-off keeps 8 jobs and the layout 8 threads, and the
-placed databases and figures equal those of the parts run one after another.
+run the bench through the sign-off command, the model cases and
+`make bench-assertions` of the final revision, both revisions with ECO 1,
+the base with ECOs 1 and 2 and both levels with ECO 4. Sign-off keeps 8 jobs
+and the layout 8 threads, and the placed databases and figures equal those of the parts run one after another.
 The exception is the analysis that sets mutants aside, which stops at a CPU
 time limit. Beside the other lanes the mutant on the reset of `peak.valid`
-runs out of time and survives instead of being set aside, so 16 of the 20
-control mutants are caught against 17 on an idle machine (the bar is 14).
-`.ci/run` passed in 11 minutes (665 s) under `nice -n 5` from a clean clone
-of `7abc51e` with the changes for the base with ECOs 1 to 3 in place and an
-empty HOME. The load average rose from 2.6 at the start to 14.6 at the end,
-with other work holding about three cores. From a clean clone of `e7b7438`,
-with the bench of the base with ECOs 1 to 3 in, it passed in 584 s with a
-simulator build beside it, and there the mutant on `peak.valid` was set aside
-and 17 of 20 control mutants were caught. Before the lanes it took 1,383 s
-at `2f84301` with the machine otherwise idle, and 1,573 s at `2bd6578` beside
-a whole sign-off.
-`make signoff` rebuilds the six levels
+can run out of time and survive instead of being set aside, which leaves 16
+of the 20 control mutants caught against 17 (the bar is 14).
+`.ci/run` passed in 749 s from a clean clone of `a742f63` with an empty
+HOME, under `nice -n 5` beside a whole sign-off at `-j 4`, with 17 of 20
+control mutants caught. Before the lanes it took 1,383 s at `2f84301` with
+the machine otherwise idle.
+`make signoff` rebuilds the seven levels
 (base, final, final with ECO 1, base with ECO 1, base with ECOs 1 and 2,
-base with ECOs 1 to 3) from a clean checkout to GDS
+base with ECOs 1 to 4, final with ECOs 1 and 4) from a clean checkout to GDS
 and views, runs the project's own checks and the whole sign-off of each. The
 base's layout and views come first. Each level is then prepared in turn
 (layout, views, own checks) and signed off after the level before it, so that
 one sign-off runs at a time beside the next level's preparation: four
 sign-offs side by side ran out of the machine's 48 GB. A release runs it as
 `make signoff SIGNOFF_FLAGS=--release JOBS=7`, which with the layout's 8
-threads keeps 15 cores busy.
+threads keeps 15 cores busy. A level whose `make check-clocks` misses stops
+the run unless `signoff/pending` lists the miss.
 
 Every target takes `REVISION=base` (the default), `REVISION=final`,
 `REVISION=eco1` (the final revision with ECO 1), `REVISION=base_eco1` (the
-base with ECO 1), `REVISION=base_eco2` (the base with ECOs 1 and 2) or
-`REVISION=base_eco3` (the base with ECOs 1 to 3, whose `make gds` runs the
-metal-only ECO on the base with ECOs 1 and 2's routed layout, which that
-level's own build writes first).
+base with ECO 1), `REVISION=base_eco2` (the base with ECOs 1 and 2),
+`REVISION=base_eco4` (the base with ECOs 1 to 4) or `REVISION=final_eco4`
+(the final revision with ECOs 1 and 4). `REVISION=base_eco3` (the base with
+ECOs 1 to 3, whose `make gds` runs the metal-only ECO on the base with ECOs
+1 and 2's routed layout) and its targets `metal-eco` and `eco-picture` work
+at commit `e033a36`.
 
 | Target | What it does |
 |---|---|
@@ -270,10 +296,10 @@ level's own build writes first).
 | `make synth` | synthesis at the slow corner |
 | `make place` | floorplan, macros, pins, grid, scan swap, placement, scan stitch |
 | `make route` | clock tree, repair, global and detailed routing |
-| `make gds` | final database and GDS, with the later levels' clock slew repair and, for the base with ECOs 1 and 2, its BIST clock and hold ECO stages on the routed database |
+| `make gds` | final database and GDS, with the later levels' clock slew repair and, for the base with ECOs 1 and 2 and the base with ECOs 1 to 4, the BIST clock and hold ECO stages on the routed database |
 | `make views` | GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC per mode |
 | `make check-floorplan` | placed design against the floorplan and scan targets |
-| `make check-clocks` | insertion delay, macro lead and port register skew |
+| `make check-clocks` | insertion delay, macro lead and port register skew, on sign-off's parasitics |
 | `make check-views`, `make check-pins` | views read back and timed; pins against the base's |
 | `make xcheck` | four-state simulation from reset |
 | `make scan-check` | shift through every scan chain |
@@ -281,9 +307,10 @@ level's own build writes first).
 | `make utilization` | utilization at synthesis and after routing |
 | `make worst-paths` | five worst setup and hold paths of the routed layout, on the flow's own extraction, which has no corner scale on the capacitance and so reads setup better than sign-off (about 0.3 ns on the base with ECOs 1 and 2) |
 | `make REVISION=base_eco2 spare-picture` | the spare clusters over the placed base with ECOs 1 and 2 |
-| `make REVISION=base_eco3 metal-eco` | the metal-only ECO 3 and its timing at every corner, before and after routing its nets, on parasitics scaled as sign-off scales them |
-| `make REVISION=base_eco3 eco-picture` | the spare cells used and the nets routed again by ECO 3 |
-| `make signoff` | full rebuild and sign-off of all six levels |
+| `make REVISION=base_eco3 metal-eco`, at `e033a36` | the metal-only ECO 3 and its timing at every corner, before and after routing its nets, on parasitics scaled as sign-off scales them |
+| `make REVISION=base_eco3 eco-picture`, at `e033a36` | the spare cells used and the nets routed again by ECO 3 |
+| `make bench-assertions` | every bench run in the make targets' simulator, with `seed_on_time` alone off through the late windows |
+| `make signoff` | full rebuild and sign-off of all seven levels |
 | `make REVISION=eco1 eco1-in-place` | the in-place ECO 1 attempt on the final revision's routed database, for its record |
 | `make REVISION=base_eco1 base-eco1-in-place` | the in-place ECO 1 attempt on the base's routed database, for its record |
 
