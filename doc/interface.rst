@@ -195,7 +195,9 @@ is held until the predictor has finished the handoff and then runs an update
 like any other record.
 
 In tracking, the record of a frame must arrive at least 512 samples before
-the seed point of the next frame (the next header start less 256 samples),
+the seed point of the next frame (the next header start plus the window
+shift, less 256 samples, with the window shift that the seeds use in
+tracking),
 because the update and prediction must be done before the NCO reaches that
 point. The demodulator normally sends a record shortly after the header it
 describes, which leaves most of a frame.
@@ -330,7 +332,7 @@ one sample per beat, ending with the last sample of the detecting window,
 which carries ``replay_tlast``. The packet holds the samples taken since
 capture last restarted, at most 2,048. Capture restarts at the coast entry,
 also during a replay, after a search without detection, and after the last
-beat of a replay has been accepted. After a search without detection the restart comes when the
+beat of a replay that no coast entry truncated has been accepted. After a search without detection the restart comes when the
 decision is made, about 30 cycles after the window's last sample. Samples
 taken between the freeze and that restart are not captured, so the next
 packet can hold fewer than 2,048 samples when the frame is shorter than about

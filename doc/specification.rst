@@ -520,8 +520,9 @@ The extrapolation of the carrier by *D* samples (signed) is
 
 with the low 32 bits kept. A prediction by one frame of *L* samples
 extrapolates by *D* = *L*, adds *L* << 8 to the timing, adds *Q* to every
-variance and increments the frame number. A seed is an extrapolation to the
-seed point that leaves the state unchanged.
+variance and increments the frame number. A seed is an extrapolation by
+*D* = seed point - *T*, from the header start *T*, that leaves the state
+unchanged.
 
 The gain of a channel is
 
@@ -553,7 +554,8 @@ signed bin *b* at offset *o* of the last window, with centre *c*,
 and the frequency, rate and timing are corrected as in an update, with the
 gains computed during the coast from the same frame's variances. Phase is not
 corrected, because the search gives no phase that the demodulator could use.
-The three variances are updated after the handoff record has left.
+The handoff seed extrapolates the corrected state to ``seed_sample``, with *T*
+from the corrected *x*\ :sub:`t`. The three variances are updated after the handoff record has left.
 
 Sequencer
 ~~~~~~~~~
@@ -673,7 +675,7 @@ banks. Each bank is therefore written once in eight samples. Capture freezes
 after the last sample of a search's last window, writing a partial word if
 that sample is the first of a pair, so the replay ends exactly with that
 sample. It restarts at once at the coast entry, after a search without
-detection and after the last beat of a replay. Capture is frozen during a
+detection and after the last beat of a replay that no coast entry truncated. Capture is frozen during a
 replay until its last beat or the coast entry that truncates it, and a
 truncated replay reads no more memory, so a capture write and a replay read
 never meet on one bank. The replay holds two beats in registers for this. In the base revision
