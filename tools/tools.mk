@@ -29,6 +29,20 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 	  || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
 
+# the netlist that a level's layout starts from where its last change is made in place on the routed
+# database, from the sources that the Makefile names in START_RTL
+ifneq ($(START_RTL),)
+START_SYNTH_DIR = build/$(BUILD_NAME)/synth_start
+START_NETLIST = $(START_SYNTH_DIR)/$(TOP).v
+
+$(START_NETLIST): $(START_RTL) $(FUNC_SDC) tools/synth.tcl
+	mkdir -p $(START_SYNTH_DIR)
+	printf '%s\n' $(START_RTL) > $(START_SYNTH_DIR)/files.f
+	$(SYNTH) top $(TOP) files $(START_SYNTH_DIR)/files.f sdc $(FUNC_SDC) out $(START_SYNTH_DIR) > $(START_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -40 $(START_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]' $(START_SYNTH_DIR)/synth.log
+endif
+
 # the logic that ECO 1 adds to the final revision's routed database, on its own
 ECO_PATCH_DIR = build/$(BUILD_NAME)/patch
 ECO_PATCH_NETLIST = $(ECO_PATCH_DIR)/eco1_patch.v
