@@ -11,9 +11,10 @@ JOBS ?= 8
 # the base with ECOs 1 and 2, which adds eco/base-eco2-*.patch (memory test) and spare cells, laid
 # out in full on the base's floorplan; or the base with ECOs 1 to 4, which adds eco/base-eco3-*.patch
 # (no memory test start during a replay) and eco/base-eco4-*.patch (predictor restart, frames without
-# a record, STATUS of one stage) and is laid out in full as the base with ECOs 1 and 2 is; or the
-# final revision with ECOs 1 and 4, which adds eco/eco4-*.patch to the final revision with ECO 1 and
-# is laid out as that level is
+# a record, STATUS of one stage, window shift held in track) and is laid out in full as the base with
+# ECOs 1 and 2 is; or the final revision with ECOs 1 and 4, which adds eco/eco4-*.patch to the final
+# revision with ECO 1 and is laid out as that level is without eco/eco4-shift-*.patch, whose change
+# is then made on the routed database
 REVISION ?= base
 LEVELS := base final eco1 base_eco1 base_eco2 base_eco4 final_eco4
 ifeq ($(REVISION),base)
@@ -71,6 +72,17 @@ ifneq ($(PATCHED_SRC),)
 $(PATCHED_SRC)/.applied: FORCE
 	scripts/apply_eco.sh $(PATCHED_SRC) $(REVISION)
 $(RTL): $(PATCHED_SRC)/.applied ;
+endif
+
+# The final revision with ECOs 1 and 4 is laid out from its sources before ECO 4's window shift was
+# held in track (START_RTL), and that change is then made in place on the routed database
+# (flow/flow.mk). Sign-off and the benches read the sources above.
+FINAL_ECO4_START_SRC := build/galium_acq_final_eco4/src_start
+ifeq ($(REVISION),final_eco4)
+START_RTL := $(patsubst $(FINAL_ECO4_SRC)/%,$(FINAL_ECO4_START_SRC)/%,$(RTL))
+$(FINAL_ECO4_START_SRC)/.applied: FORCE
+	scripts/apply_eco.sh $(FINAL_ECO4_START_SRC) final_eco4_start
+$(START_RTL): $(FINAL_ECO4_START_SRC)/.applied ;
 endif
 
 .PHONY: all model bench ci signoff signoff-revision prepare-revision signoff-only clean check-placed equiv-placed early

@@ -326,7 +326,8 @@ Review of ECO 4
 These findings were raised on every revision up to the base with ECOs 1 to
 3. T1 to T3 are fixed in the RTL as ECO 4, signed off as ``galium_acq_eco4``
 and ``galium_acq_final_eco4``. T4 changes the project's clock check and the
-clock tree of the two new levels, and T5 the bench.
+clock tree of the two new levels, and T5 the bench. T6 was raised on those
+two levels and is fixed in their ECO 4.
 
 .. list-table::
    :header-rows: 1
@@ -362,4 +363,9 @@ clock tree of the two new levels, and T5 the bench.
      - moderate
      - The bench switches off the concurrent assertions only, which is as narrow as sign-off's bench and simulator allow, and ``make bench-assertions`` keeps ``seed_on_time`` alone off.
      - ``make bench-assertions`` on every level (``runs/19_late_window_assertions.rst``)
+   * - T6
+     - The prediction over a frame without a record seeded with the window shift in the register, while its due point came from the seed of the last command. After a write of -382 over 439 in track the seed lay 821 samples before *S* + *L*, so 310 samples before the due point at which the prediction starts, and behind the sample count.
+     - serious
+     - The predictor's window shift is held through track, so the due point, every seed in track and the record deadline use one shift, and a write applies from the next search.
+     - ``test=records,seed=7``: the filed input, a write of -512 over 511, and a write of -512 over 100 after a handoff; on the earlier ECO 4 RTL ``seed_on_time`` fails in each, with the mend the next header is 0 samples from the true one in both revisions
 

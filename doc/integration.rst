@@ -49,7 +49,9 @@ final revision with ECO 1. Both are laid out in full on the base's floorplan
 with the base's outline, pins and grid, so they need a full mask set. Until
 the interpolation is qualified the chip takes the base with ECOs 1 to 4, in
 place of every earlier base revision. With ECO 4 the demodulator may leave a
-frame without a record in track (interface, Measurement record). The final
+frame without a record in track (interface, Measurement record), and a write
+of ``WINDOW_SHIFT`` in track applies from the next search (interface,
+Registers). The final
 revision with ECOs 1 and 4 has neither the memory test nor the spare cells,
 so ECOs 2 and 3 must first be carried to it as a sign-off level of its own
 before the chip can take it. That level has not been made.

@@ -197,7 +197,7 @@ like any other record.
 In tracking, the record of a frame must arrive at least 512 samples before
 the seed point of the next frame (the next header start plus the window
 shift, less 256 samples, with the window shift that the seeds use in
-tracking),
+tracking; Registers),
 because the update and prediction must be done before the NCO reaches that
 point. The demodulator normally sends a record shortly after the header it
 describes, which leaves most of a frame.
@@ -417,7 +417,12 @@ shift when a search starts (at the coast entry and at the decision of the
 search before it), and the search limit and look-back at the coast entry. A
 write during a search therefore applies to the next one, and a write between
 a failed search's decision and the next window applies only to the search
-after that. Writes are
+after that. With ECO 4 the window shift is also read at the record that
+starts tracking from idle, and every seed in tracking uses the shift read
+last, so a write in tracking applies from the next search and moves no seed
+or record deadline. Without ECO 4 each command in tracking reads the shift
+as it seeds, so a write that lowers it can put the next seed behind the
+sample count. Writes are
 idempotent and no register clears on read.
 
 With ECO 1 the predictor latches the frame length at the start of each

@@ -103,8 +103,11 @@ integer header start is
 
    *T* = (*x*\ :sub:`t` + 128) >> 8, modulo 2\ :sup:`24`
 
-and the window centre is *c* = *T* + ``WINDOW_SHIFT``. The seed point of the
-frame is *c* - 256. Whenever the predictor reaches a new frame it
+and the window centre is *c* = *T* + ``WINDOW_SHIFT``. A search uses the
+shift latched at its start. With ECO 4 track keeps the shift of the record
+that started it or of the search that handed off, so a write in track
+applies from the next search; without ECO 4 each command in track reads the
+register as it seeds. The seed point of the frame is *c* - 256. Whenever the predictor reaches a new frame it
 extrapolates its phase and frequency to the seed point and hands that seed to
 the NCO, which loads it when that sample arrives. In coast the frame's window
 is armed at the same point: the clock gate of the delay line opens, so that
@@ -1284,6 +1287,9 @@ ECO 4 mends three faults of the RTL and is made to the base revision with
 ECOs 1 to 3 (sign-off level ``galium_acq_eco4``) and to the final revision
 with ECO 1 (``galium_acq_final_eco4``). Each level is laid out in full on the
 base's floorplan and signed off on the limits of the level that it replaces.
+In the final revision with ECOs 1 and 4 the window shift held in track
+(Frames without a record) is made on that layout's routed database, as one
+gate of the shift registers' enable changed from a NAND2 into an O21AI.
 The releases up to 1.3 and the base with ECOs 1 to 3 keep the three faults.
 
 Coast after a handoff with a look-back of 0
@@ -1302,13 +1308,15 @@ Frames without a record
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 In track the state describes the frame whose record is awaited, and its seed
-point *S* is the one that the last command handed to the NCO. A record for
+point *S* is the one that the last command handed to the NCO, with the window
+shift that track keeps (Frames and scheduling). A record for
 that frame is due by *S* + *L* - 512, 512 samples before the next frame's
 seed point. When a sample whose index lies 0 to 255 samples past
 *S* + *L* - 511 arrives in track while no record is held and no predictor
 command is pending, the control unit starts one prediction. It advances the
 state to the next frame and seeds it at *S* + *L*, at least 256 samples
-ahead, so the next due point follows by itself. The prediction writes no
+ahead, with the same shift, so the next due point follows by itself and a
+write of ``WINDOW_SHIFT`` in track moves neither. The prediction writes no
 snapshot, leaves the missing-record timeout counting and takes about 100
 cycles, during which ``meas_ready`` is low. A timeout that falls due first
 starts the coast, and a coast command waits for a prediction in flight.

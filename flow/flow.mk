@@ -1,5 +1,5 @@
 LAYOUT_DIR = build/$(BUILD_NAME)
-LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
+LAYOUT_NETLIST ?= $(or $(START_NETLIST),$(SYNTH_NETLIST))
 LAYOUT_SDC ?= $(FUNC_SDC)
 OPENROAD ?= openroad
 
@@ -194,6 +194,22 @@ $(LAYOUT_DIR)/reports/5_6_hold.rpt: $(call stamps,flow/base_eco2/hold_report.tcl
 endif
 
 
+ifeq ($(REVISION),final_eco4)
+# ECO 4's window shift held in track, as a change of this level's routed and filled database as it
+# stood before it (laid out from START_NETLIST). Laid out in full, the netlist with the change left
+# 41 gcell edges with more wires than tracks at global routing, beside the predictor's register file,
+# where the netlist without it had left none. The change turns one gate of the shift registers' enable
+# into another; the stage finds it by name and checks what it reads and that it reaches those sixteen
+# registers alone. Sign-off compares the result with the netlist synthesized from the changed RTL,
+# which is built here too.
+final_start = $(LAYOUT_DIR)/5_5_shift_eco.odb
+$(LAYOUT_DIR)/5_5_shift_eco.odb: $(call stamps,flow/eco4/5_5_shift_eco.tcl flow/setup.tcl flow/global_route.tcl $(tree_timed) \
+  $(LAYOUT_DIR)/5_4_fill.odb) | $(SYNTH_NETLIST)
+	$(layout_env) $(PNR) -exit flow/eco4/5_5_shift_eco.tcl > $(LAYOUT_DIR)/logs/5_5_shift_eco.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/5_5_shift_eco.log; exit 1; }
+$(LAYOUT_DIR)/5_5_shift_eco.def: $(LAYOUT_DIR)/5_5_shift_eco.odb
+endif
+
 ifeq ($(REVISION),base_eco1)
 # ECO 1 as a change of the base's routed and filled database, in a folder of its own. The cells come
 # from the ECO 1 RTL synthesized again: the cones of its new and changed registers, down to the nets
@@ -304,6 +320,9 @@ endif
 ifneq ($(filter base_eco2 base_eco4,$(REVISION)),)
 layout_inputs += $(spare_cells) $(PLACE_BLOCKAGES) $(wildcard flow/base_eco2/*.tcl) flow/views_spef.tcl flow/wire_rc.tcl \
   $(foreach stage,5_5_clock_eco 5_6_hold_eco,$(LAYOUT_DIR)/$(stage).odb $(LAYOUT_DIR)/$(stage).def $(call eco_spef,$(stage)))
+endif
+ifeq ($(REVISION),final_eco4)
+layout_inputs += flow/eco4/5_5_shift_eco.tcl $(LAYOUT_DIR)/5_5_shift_eco.odb
 endif
 $(foreach file,$(sort $(layout_inputs)),$(eval $(call stamp_rule,$(file))))
 

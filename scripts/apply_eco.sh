@@ -2,10 +2,12 @@
 # sources of a later level: the base's rtl, model, tb and tests with the level's patches applied in
 # order, the final revision's (eco/final-*.patch) and then, for ECO 1, eco/eco1-*.patch, or for the
 # base with ECO 1 eco/base-eco1-*.patch alone, and for the base with ECOs 1 and 2 those and then
-# eco/base-eco2-*.patch, and for the base with ECOs 1 to 4 those and then eco/base-eco3-*.patch and
-# eco/base-eco4-*.patch, or for the final revision with ECOs 1 and 4 the final revision with ECO 1's and
-# then eco/eco4-*.patch; files whose content is unchanged keep their dates, so nothing downstream
-# reruns for them
+# eco/base-eco2-*.patch, and for the base with ECOs 1 to 4 those, eco/base-eco3-*.patch, ECO 4
+# (eco/base-eco4-{rtl,model,bench}.patch) and ECO 4's window shift held in track
+# (eco/base-eco4-shift-*.patch), or for the final revision with ECOs 1 and 4 the final revision with
+# ECO 1's, then eco/eco4-{rtl,model,bench}.patch and eco/eco4-shift-*.patch; final_eco4_start stops
+# before the shift patches, for the layout that the final revision with ECOs 1 and 4 changes in place;
+# files whose content is unchanged keep their dates, so nothing downstream reruns for them
 set -euo pipefail
 dest=$1
 level=${2:-final}
@@ -14,8 +16,10 @@ case $level in
   eco1) patches=(eco/final-*.patch eco/eco1-*.patch) ;;
   base_eco1) patches=(eco/base-eco1-*.patch) ;;
   base_eco2) patches=(eco/base-eco1-*.patch eco/base-eco2-*.patch) ;;
-  base_eco4) patches=(eco/base-eco1-*.patch eco/base-eco2-*.patch eco/base-eco3-*.patch eco/base-eco4-*.patch) ;;
-  final_eco4) patches=(eco/final-*.patch eco/eco1-*.patch eco/eco4-*.patch) ;;
+  base_eco4) patches=(eco/base-eco1-*.patch eco/base-eco2-*.patch eco/base-eco3-*.patch eco/base-eco4-{rtl,model,bench}.patch
+                     eco/base-eco4-shift-{rtl,model,bench}.patch) ;;
+  final_eco4_start) patches=(eco/final-*.patch eco/eco1-*.patch eco/eco4-{rtl,model,bench}.patch) ;;
+  final_eco4) patches=(eco/final-*.patch eco/eco1-*.patch eco/eco4-{rtl,model,bench}.patch eco/eco4-shift-{rtl,model,bench}.patch) ;;
   *) echo "unknown level $level" >&2; exit 1 ;;
 esac
 work=$(mktemp -d)
