@@ -13,8 +13,8 @@ JOBS ?= 8
 # (no memory test start during a replay) and eco/base-eco4-*.patch (predictor restart, frames without
 # a record, STATUS of one stage, window shift held in track) and is laid out in full as the base with
 # ECOs 1 and 2 is; or the final revision with ECOs 1 and 4, which adds eco/eco4-*.patch to the final
-# revision with ECO 1 and is laid out as that level is without eco/eco4-shift-*.patch, whose change
-# is then made on the routed database
+# revision with ECO 1 and is laid out as that level is; both are laid out without their
+# eco/*eco4-shift-*.patch, whose change is then made on the routed database
 REVISION ?= base
 LEVELS := base final eco1 base_eco1 base_eco2 base_eco4 final_eco4
 ifeq ($(REVISION),base)
@@ -74,15 +74,15 @@ $(PATCHED_SRC)/.applied: FORCE
 $(RTL): $(PATCHED_SRC)/.applied ;
 endif
 
-# The final revision with ECOs 1 and 4 is laid out from its sources before ECO 4's window shift was
-# held in track (START_RTL), and that change is then made in place on the routed database
-# (flow/flow.mk). Sign-off and the benches read the sources above.
-FINAL_ECO4_START_SRC := build/galium_acq_final_eco4/src_start
-ifeq ($(REVISION),final_eco4)
-START_RTL := $(patsubst $(FINAL_ECO4_SRC)/%,$(FINAL_ECO4_START_SRC)/%,$(RTL))
-$(FINAL_ECO4_START_SRC)/.applied: FORCE
-	scripts/apply_eco.sh $(FINAL_ECO4_START_SRC) final_eco4_start
-$(START_RTL): $(FINAL_ECO4_START_SRC)/.applied ;
+# The two levels with ECO 4 are laid out from their sources before ECO 4's window shift was held in
+# track (START_RTL), and that change is then made in place on the routed database (flow/flow.mk).
+# Sign-off and the benches read the sources above.
+ifneq ($(filter base_eco4 final_eco4,$(REVISION)),)
+START_SRC := $(PATCHED_SRC)_start
+START_RTL := $(patsubst $(PATCHED_SRC)/%,$(START_SRC)/%,$(RTL))
+$(START_SRC)/.applied: FORCE
+	scripts/apply_eco.sh $(START_SRC) $(REVISION)_start
+$(START_RTL): $(START_SRC)/.applied ;
 endif
 
 .PHONY: all model bench ci signoff signoff-revision prepare-revision signoff-only clean check-placed equiv-placed early

@@ -1287,9 +1287,10 @@ ECO 4 mends three faults of the RTL and is made to the base revision with
 ECOs 1 to 3 (sign-off level ``galium_acq_eco4``) and to the final revision
 with ECO 1 (``galium_acq_final_eco4``). Each level is laid out in full on the
 base's floorplan and signed off on the limits of the level that it replaces.
-In the final revision with ECOs 1 and 4 the window shift held in track
-(Frames without a record) is made on that layout's routed database, as one
-gate of the shift registers' enable changed from a NAND2 into an O21AI.
+In both levels the window shift held in track (Frames without a record) is
+made on the routed database of the layout without it, by replacing one gate
+of the shift registers' enable: an AND2 by an AOI21 in the base, a NAND2 by
+an OAI21 in the final revision.
 The releases up to 1.3 and the base with ECOs 1 to 3 keep the three faults.
 
 Coast after a handoff with a look-back of 0

@@ -194,20 +194,49 @@ $(LAYOUT_DIR)/reports/5_6_hold.rpt: $(call stamps,flow/base_eco2/hold_report.tcl
 endif
 
 
-ifeq ($(REVISION),final_eco4)
-# ECO 4's window shift held in track, as a change of this level's routed and filled database as it
-# stood before it (laid out from START_NETLIST). Laid out in full, the netlist with the change left
-# 41 gcell edges with more wires than tracks at global routing, beside the predictor's register file,
-# where the netlist without it had left none. The change turns one gate of the shift registers' enable
-# into another; the stage finds it by name and checks what it reads and that it reaches those sixteen
-# registers alone. Sign-off compares the result with the netlist synthesized from the changed RTL,
-# which is built here too.
-final_start = $(LAYOUT_DIR)/5_5_shift_eco.odb
-$(LAYOUT_DIR)/5_5_shift_eco.odb: $(call stamps,flow/eco4/5_5_shift_eco.tcl flow/setup.tcl flow/global_route.tcl $(tree_timed) \
-  $(LAYOUT_DIR)/5_4_fill.odb) | $(SYNTH_NETLIST)
-	$(layout_env) $(PNR) -exit flow/eco4/5_5_shift_eco.tcl > $(LAYOUT_DIR)/logs/5_5_shift_eco.log 2>&1 \
-	  || { tail -20 $(LAYOUT_DIR)/logs/5_5_shift_eco.log; exit 1; }
-$(LAYOUT_DIR)/5_5_shift_eco.def: $(LAYOUT_DIR)/5_5_shift_eco.odb
+ifneq ($(filter base_eco4 final_eco4,$(REVISION)),)
+# ECO 4's window shift held in track, as a change of the level's routed database as it stood before
+# it, laid out from START_NETLIST: after the base's ECO stages, or on the final's filled database. Laid
+# out in full, the final revision with the change left 41 gcell edges with more wires than tracks at
+# global routing beside the predictor's register file, where the netlist without it had left none,
+# and the base with the change routed but missed setup by 0.200 ns at the slow corner on the views'
+# parasitics, on a predictor path through weak inverters, where the layout without it had met setup
+# with 0.090 ns at sign-off. The change replaces one gate of the shift registers' enable; the stage
+# finds it by its name in the start netlist, checks that it reaches those sixteen registers alone and
+# that the new gate reads the three state bits. Sign-off compares the result with the netlist
+# synthesized from the changed RTL, which is built here too.
+SHIFT_ECO_STAGE = $(if $(filter base_eco4,$(REVISION)),5_7_shift_eco,5_5_shift_eco)
+SHIFT_ECO_START = $(if $(filter base_eco4,$(REVISION)),$(LAYOUT_DIR)/5_6_hold_eco.odb,$(LAYOUT_DIR)/5_4_fill.odb)
+# base: an AND2 of "state[2] or state[1]" and "no search starts" becomes an AOI21 of "state[2] nor
+# state[1]" and "not state[0]", or "a search starts"; final: a NAND2 of those two becomes an OAI21
+# with state[0] on its second OR input
+shift_eco_env = SHIFT_ECO_START=$(SHIFT_ECO_START) SHIFT_ECO_STAGE=$(SHIFT_ECO_STAGE) \
+  $(if $(filter base_eco4,$(REVISION)),SHIFT_ECO_GATE=_075198_ SHIFT_ECO_MASTER=sg13g2_and2_1 SHIFT_ECO_CELL=sg13g2_a21oi_1 \
+    SHIFT_ECO_PINS="A1=net:_003592_ A2=net:_003497_ B1=net:_029677_ Y=old:X",SHIFT_ECO_GATE=_090832_ \
+    SHIFT_ECO_MASTER=sg13g2_nand2_1 SHIFT_ECO_CELL=sg13g2_o21ai_1 SHIFT_ECO_PINS="A1=old:A A2=register:control.state[0] B1=old:B Y=old:Y")
+final_start = $(LAYOUT_DIR)/$(SHIFT_ECO_STAGE).odb
+
+$(LAYOUT_DIR)/$(SHIFT_ECO_STAGE).odb: $(call stamps,flow/eco4/shift_eco.tcl flow/setup.tcl flow/global_route.tcl $(tree_timed) \
+  $(SHIFT_ECO_START)) | $(SYNTH_NETLIST)
+	$(layout_env) $(shift_eco_env) $(PNR) -exit flow/eco4/shift_eco.tcl > $(LAYOUT_DIR)/logs/$(SHIFT_ECO_STAGE).log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/$(SHIFT_ECO_STAGE).log; exit 1; }
+$(LAYOUT_DIR)/$(SHIFT_ECO_STAGE).def: $(LAYOUT_DIR)/$(SHIFT_ECO_STAGE).odb
+
+# the new gate in red and the nets routed again in cyan, from the stage's report, for the records
+SHIFT_ECO_AREA = $(if $(filter base_eco4,$(REVISION)),1280 470 1450 590,1130 520 1560 1040)
+$(LAYOUT_DIR)/reports/$(SHIFT_ECO_STAGE)_objects.txt: $(LAYOUT_DIR)/$(SHIFT_ECO_STAGE).odb
+	echo "cell shift_eco_hold" > $@.new
+	sed -n 's/^nets routed again: //p' $(LAYOUT_DIR)/reports/$(SHIFT_ECO_STAGE).rpt | tr ',' '\n' | sed 's/^ */net /' >> $@.new
+	test $$(grep -c '^net ' $@.new) -eq 4
+	mv $@.new $@
+
+$(LAYOUT_DIR)/reports/$(SHIFT_ECO_STAGE).png: $(LAYOUT_DIR)/reports/$(SHIFT_ECO_STAGE)_objects.txt $(LAYOUT_DIR)/6_final.def \
+  flow/base_eco1/picture_eco.py
+	python3 flow/base_eco1/picture_eco.py $(LAYOUT_DIR)/6_final.def $< $@ $(SHIFT_ECO_AREA) 860 \
+	  $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(layout_macros),$(SRAM_DIR)/lef/$(macro).lef)
+
+.PHONY: eco-picture
+eco-picture: $(LAYOUT_DIR)/reports/$(SHIFT_ECO_STAGE).png
 endif
 
 ifeq ($(REVISION),base_eco1)
@@ -321,8 +350,8 @@ ifneq ($(filter base_eco2 base_eco4,$(REVISION)),)
 layout_inputs += $(spare_cells) $(PLACE_BLOCKAGES) $(wildcard flow/base_eco2/*.tcl) flow/views_spef.tcl flow/wire_rc.tcl \
   $(foreach stage,5_5_clock_eco 5_6_hold_eco,$(LAYOUT_DIR)/$(stage).odb $(LAYOUT_DIR)/$(stage).def $(call eco_spef,$(stage)))
 endif
-ifeq ($(REVISION),final_eco4)
-layout_inputs += flow/eco4/5_5_shift_eco.tcl $(LAYOUT_DIR)/5_5_shift_eco.odb
+ifneq ($(filter base_eco4 final_eco4,$(REVISION)),)
+layout_inputs += flow/eco4/shift_eco.tcl $(SHIFT_ECO_START) $(final_start)
 endif
 $(foreach file,$(sort $(layout_inputs)),$(eval $(call stamp_rule,$(file))))
 

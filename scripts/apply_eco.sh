@@ -5,8 +5,8 @@
 # eco/base-eco2-*.patch, and for the base with ECOs 1 to 4 those, eco/base-eco3-*.patch, ECO 4
 # (eco/base-eco4-{rtl,model,bench}.patch) and ECO 4's window shift held in track
 # (eco/base-eco4-shift-*.patch), or for the final revision with ECOs 1 and 4 the final revision with
-# ECO 1's, then eco/eco4-{rtl,model,bench}.patch and eco/eco4-shift-*.patch; final_eco4_start stops
-# before the shift patches, for the layout that the final revision with ECOs 1 and 4 changes in place;
+# ECO 1's, then eco/eco4-{rtl,model,bench}.patch and eco/eco4-shift-*.patch; base_eco4_start and
+# final_eco4_start stop before the shift patches, for the layouts that those two levels change in place;
 # files whose content is unchanged keep their dates, so nothing downstream reruns for them
 set -euo pipefail
 dest=$1
@@ -18,6 +18,7 @@ case $level in
   base_eco2) patches=(eco/base-eco1-*.patch eco/base-eco2-*.patch) ;;
   base_eco4) patches=(eco/base-eco1-*.patch eco/base-eco2-*.patch eco/base-eco3-*.patch eco/base-eco4-{rtl,model,bench}.patch
                      eco/base-eco4-shift-{rtl,model,bench}.patch) ;;
+  base_eco4_start) patches=(eco/base-eco1-*.patch eco/base-eco2-*.patch eco/base-eco3-*.patch eco/base-eco4-{rtl,model,bench}.patch) ;;
   final_eco4_start) patches=(eco/final-*.patch eco/eco1-*.patch eco/eco4-{rtl,model,bench}.patch) ;;
   final_eco4) patches=(eco/final-*.patch eco/eco1-*.patch eco/eco4-{rtl,model,bench}.patch eco/eco4-shift-{rtl,model,bench}.patch) ;;
   *) echo "unknown level $level" >&2; exit 1 ;;
