@@ -113,8 +113,9 @@ clock tree must be balanced to the revision that it takes. No revision from
 the final revision to the base with ECOs 1 and 2 was made in place on its
 predecessor's routed layout. Each is laid out in full on the base's
 floorplan, with the base's outline, pins and grid. The base with ECOs 1 to 3
-is the one change made in place, in metal only on the routed layout of the
-base with ECOs 1 and 2.
+was made in place, in metal only on the routed layout of the base with ECOs
+1 and 2. Each level with ECO 4 takes its window shift hold as one gate
+replaced on its own routed layout.
 
 Outline and pins
 ----------------
@@ -324,7 +325,7 @@ these delays as their clock-tree arcs.
      - 1.489 / 1.577 / 1.792 (macros 0.789 to 0.939)
      - 1.335 / 1.460 / 1.847 (macros 0.671 to 0.790)
      - 1.317 / 1.407 / 1.581 (macros 0.698 to 0.832)
-     - 1.352 / 1.504 / 1.670 (macros 0.699 to 0.904)
+     - 1.352 / 1.504 / 1.669 (macros 0.699 to 0.904)
    * - ``core_clk``
      - fast
      - 1.010 / 1.062 / 1.162
@@ -384,7 +385,8 @@ REVISION=base_eco2 views`` on its layout after the ECOs on its routed
 database (run record of the ECOs on the routed base with ECOs 1 and 2); its
 mean at the slow corner is 199 ps earlier than the base with ECO 1's. The
 columns of the two levels with ECO 4 come from their own ``make views`` runs
-on the layouts of their record (run record of ECO 4).
+on the layouts of their record, with the window shift ECO (run record of the
+window shift held in track).
 Sign-off's mean arrival, which counts an ``sg13g2_buf_4`` driving the clock
 pin, is about 0.08 ns later for both clocks (2.50 ns for ``core_clk`` and
 0.53 ns for ``ring_clk`` at the slow corner).

@@ -106,8 +106,9 @@ integer header start is
 and the window centre is *c* = *T* + ``WINDOW_SHIFT``. A search uses the
 shift latched at its start. With ECO 4 track keeps the shift of the record
 that started it or of the search that handed off, so a write in track
-applies from the next search; without ECO 4 each command in track reads the
-register as it seeds. The seed point of the frame is *c* - 256. Whenever the predictor reaches a new frame it
+applies from the next search. Without ECO 4 each command in track reads the
+register as it seeds. The seed point of the frame is *c* - 256. Whenever the
+predictor reaches a new frame it
 extrapolates its phase and frequency to the seed point and hands that seed to
 the NCO, which loads it when that sample arrives. In coast the frame's window
 is armed at the same point: the clock gate of the delay line opens, so that

@@ -354,3 +354,12 @@ corner scale on the capacitance, so they are not sign-off's slacks.
      - 0
      - 52.6% and 54.0% synthesized, 59.1% and 59.9% routed
      - 20_eco4
+   * - both levels with ECO 4 and the window shift held in track: laid out in full (final 41 gcell edges over, base setup -0.200 on the views' parasitics), then made on the routed ECO 4 layouts, the whole sign-offs from a clean clone
+     - SIGNOFF PASS, each
+     - +0.090, +0.041
+     - 0
+     - +0.022, +0.029, sign-off
+     - four nets routed again in each, 0 router markers
+     - 0
+     - 52.6% and 54.0% synthesized, 59.1% and 59.9% routed
+     - 21_window_shift_in_track

@@ -72,11 +72,11 @@ galium_acq_eco4,exceptions,16
 galium_acq_eco4,hold_slack_ns,0.021807
 galium_acq_eco4,max_delays_ns,65.3
 galium_acq_eco4,period_ns,7.3
-galium_acq_eco4,power_mw,44.4266
+galium_acq_eco4,power_mw,44.4272
 galium_acq_eco4,setup_slack_ns,0.089997
-galium_acq_eco4,synth_cells,57576
+galium_acq_eco4,synth_cells,57637
 galium_acq_eco4,timed_endpoints,59072
-galium_acq_eco4,wire_length_um,5.37928e+06
+galium_acq_eco4,wire_length_um,5.3795e+06
 galium_acq_final,bench_handoff_cycles,94
 galium_acq_final,bench_sample_rate_msps,136.986
 galium_acq_final,cell_area_um2,1.35697e+06
@@ -109,16 +109,16 @@ galium_acq_final_eco1,timed_endpoints,58266
 galium_acq_final_eco1,wire_length_um,5.22459e+06
 galium_acq_final_eco4,bench_handoff_cycles,94
 galium_acq_final_eco4,bench_sample_rate_msps,136.986
-galium_acq_final_eco4,cell_area_um2,1.3626e+06
+galium_acq_final_eco4,cell_area_um2,1.36261e+06
 galium_acq_final_eco4,core_area_um2,3.43067e+06
 galium_acq_final_eco4,die_area_um2,3.51307e+06
 galium_acq_final_eco4,excepted_endpoints,9456
 galium_acq_final_eco4,exceptions,16
-galium_acq_final_eco4,hold_slack_ns,0.029241
+galium_acq_final_eco4,hold_slack_ns,0.029236
 galium_acq_final_eco4,max_delays_ns,65.3
 galium_acq_final_eco4,period_ns,7.3
-galium_acq_final_eco4,power_mw,44.102
-galium_acq_final_eco4,setup_slack_ns,0.041286
-galium_acq_final_eco4,synth_cells,60186
+galium_acq_final_eco4,power_mw,44.1019
+galium_acq_final_eco4,setup_slack_ns,0.041101
+galium_acq_final_eco4,synth_cells,60190
 galium_acq_final_eco4,timed_endpoints,58464
-galium_acq_final_eco4,wire_length_um,5.37592e+06
+galium_acq_final_eco4,wire_length_um,5.37641e+06

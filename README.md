@@ -28,17 +28,20 @@ the routed layout of the base with ECOs 1 and 2, with two of its spare
 cells. ECO 4 mends three faults that every earlier revision keeps: a coast
 after a handoff with a look-back of 0 now restores the pre-fade snapshot, a
 frame that passes without a record runs one prediction, and `STATUS` is read
-at the stage of the status pins. It is made to the base with ECOs 1 to 3
-(`galium_acq_eco4`, `REVISION=base_eco4`) and to the final revision with
-ECO 1 (`galium_acq_final_eco4`, `REVISION=final_eco4`), each laid out in
-full on the base's floorplan. Until the interpolation is qualified the chip
+at the stage of the status pins. The window shift is held through track, so
+that prediction seeds on time after a ring write of `WINDOW_SHIFT`. ECO 4 is
+made to the base with ECOs 1 to 3 (`galium_acq_eco4`, `REVISION=base_eco4`)
+and to the final revision with ECO 1 (`galium_acq_final_eco4`,
+`REVISION=final_eco4`). Each is laid out in full on the base's floorplan
+without the window shift hold, which then replaces one gate on the routed
+database. Until the interpolation is qualified the chip
 takes the base with ECOs 1 to 4, and the final revision needs ECOs 2 and 3
 first (`doc/integration.rst`).
 
 ![Routed layout of the base with ECOs 1 to 4](doc/images/galium_acq_eco4_routed.png)
 
 The picture is the routed base with ECOs 1 to 4, from the layout of its
-recorded sign-off (`runs/20_eco4.rst`).
+recorded sign-off (`runs/21_window_shift_in_track.rst`).
 
 ## Targets and results
 
@@ -46,20 +49,20 @@ Figures are from the whole sign-off run of each level that wrote its row of
 `runs/signoff.csv` (base and final: `runs/07_final_signoff.rst`; final with
 ECO 1: `runs/09_eco1.rst`; base with ECO 1: `runs/11_base_eco1.rst`; base
 with ECOs 1 and 2: `runs/17_base_eco2_eco.rst`; base with ECOs 1 to 3:
-`runs/18_base_eco3.rst`; both levels with ECO 4: `runs/20_eco4.rst`) unless
+`runs/18_base_eco3.rst`; both levels with ECO 4: `runs/21_window_shift_in_track.rst`) unless
 the last column names another run. The release 1.2 run read every figure of the first four levels
 again (`runs/12_release_1_2.rst`).
 
 | Target | Limit | Base | Final | Final with ECO 1 | Base with ECO 1 | Base with ECOs 1 and 2 | Base with ECOs 1 to 3 | Base with ECOs 1 to 4 | Final with ECOs 1 and 4 | Run |
 |---|---|---|---|---|---|---|---|---|---| --- | --- |---|
-| layout built from commit | | `6025967` | `6025967` | `99fd503` | `8add28d` | `add5179` | `02cbebf` | `9cfb648` | `9cfb648` | later commits change no layout input of the level |
+| layout built from commit | | `6025967` | `6025967` | `99fd503` | `8add28d` | `add5179` | `02cbebf` | `6b98799` | `6b98799` | later commits change no layout input of the level |
 | setup slack, `core_clk` 7.30 ns, slow corner, both modes | >= 0 | +0.149 ns | +0.056 ns | +0.197 ns | +0.122 ns | +0.057 ns | +0.057 ns | +0.090 ns | +0.041 ns | sign-off |
 | hold slack, fast corner, both modes | >= 0 | +0.031 ns | +0.016 ns | +0.012 ns | +0.049 ns | +0.018 ns (slow corner +0.010 ns) | +0.018 ns (slow corner +0.010 ns) | +0.022 ns | +0.029 ns | sign-off |
 | throughput | 136.9 samples per us | 136.99 | 136.99 | 136.99 | 136.99 | 136.99 | 136.99 | 136.99 | 136.99 | bench `test=workload,seed=1` |
 | handoff latency | at most 112 cycles | 70 | 94 | 94 | 70 | 70 | 70 | 70 | 94 | bench `test=workload,seed=1` |
 | memory test faults found | 100% | | | | | 100% (98 of 98) | 100% (98 of 98) | 100% (98 of 98) |  | bench `test=mbist,seed=10` |
-| clock insertion delay, slow corner, on sign-off's parasitics | at most 3.0 ns | 2.951 ns | 3.033 ns (over) | 3.097 ns (over) | 3.017 ns (over) | 2.997 ns | 2.997 ns, the tree of the base with ECOs 1 and 2 | 2.639 ns | 2.769 ns | `make check-clocks` on the views' extraction, `runs/20_eco4.rst`; the three misses are listed in `signoff/pending` |
-| macro clock lead over their registers, on sign-off's parasitics | at least 0.7 ns | 1.021 ns | 0.990 ns | 0.940 ns | 1.027 ns | 1.020 ns, BIST clock pins included | 1.020 ns, BIST clock pins included | 0.872 ns, BIST clock pins included | 0.829 ns | `make check-clocks`, `runs/20_eco4.rst` |
+| clock insertion delay, slow corner, on sign-off's parasitics | at most 3.0 ns | 2.951 ns | 3.033 ns (over) | 3.097 ns (over) | 3.017 ns (over) | 2.997 ns | 2.997 ns, the tree of the base with ECOs 1 and 2 | 2.639 ns | 2.769 ns | `make check-clocks` on the views' extraction, `runs/21_window_shift_in_track.rst`; the three misses are listed in `signoff/pending` |
+| macro clock lead over their registers, on sign-off's parasitics | at least 0.7 ns | 1.021 ns | 0.990 ns | 0.940 ns | 1.027 ns | 1.020 ns, BIST clock pins included | 1.020 ns, BIST clock pins included | 0.872 ns, BIST clock pins included | 0.829 ns | `make check-clocks`, `runs/21_window_shift_in_track.rst` |
 | static IR drop per rail, at the assumed TopMetal2 crossings | 3% | 0.149% | 0.111% | 0.111% | 0.160% | 0.111% | 0.111% | 0.114% | 0.129% | sign-off |
 | power at the workload | | 41.3 mW | 45.1 mW | 45.7 mW | 41.3 mW | 44.5 mW | 44.5 mW | 44.4 mW | 44.1 mW | sign-off |
 | power and IR drop of a memory test run | 3% | | | | | 124.4 mW, 0.134% |  |  |  | sign-off `power` and `ir`, `signoff/galium_acq_eco2_mbist_power.toml` |
@@ -78,27 +81,34 @@ again (`runs/12_release_1_2.rst`).
 |---|---|---|---|---|---|---|---|---|
 | requirements' estimate | 30,500 cells | 33,000 cells | 33,000 cells | 30,500 cells | 30,500 cells | 30,500 cells | 30,500 cells | 33,000 cells |
 | planned size | 55,930 cells | about 60,000 cells | about 60,000 cells | about 56,270 cells | at most 64,000 cells | at most 64,000 cells | at most 64,000 cells | about 60,000 cells |
-| synthesized | 55,930 cells | 59,499 cells | 59,849 cells | 56,356 cells | 57,357 cells | 57,384 cells | 57,576 cells | 60,186 cells |
+| synthesized | 55,930 cells | 59,499 cells | 59,849 cells | 56,356 cells | 57,357 cells | 57,384 cells | 57,637 cells | 60,190 cells |
 
 The planned size is the base's measured count, because one energy macro per
 bin holds `BINS` at 8, where each bin costs about 2,670 cells against the
 estimate's budget (`runs/01_first_synthesis.rst`). The final's adds the
 interpolation, and ECO 1 adds about 400 cells to either. ECO 2's memory test
 adds about 1,000 at synthesis, and its 1,056 spare cells are added in layout. ECO 4 adds about
-200 cells to the base with ECOs 1 to 3 and about 340 to the final revision
-with ECO 1.
+250 cells to the base with ECOs 1 to 3 and about 340 to the final revision
+with ECO 1. The two levels with ECO 4 are laid out from their netlists
+without the window shift hold (57,576 and 60,186 cells), in which one gate is
+then replaced.
 
 ## Status
 
-Both levels with ECO 4 are made and signed off. Their whole sign-offs with
-`--record`, from one clean clone of `9cfb648` beside the locked limits with
-an empty build folder, ended in
+Both levels with ECO 4 are made and signed off with the window shift held
+in track. Their whole sign-offs with `--record`, from one clean clone of
+`6b98799` beside the locked limits with an empty build folder, ended in
 
     SIGNOFF PASS galium_acq_eco4: 30 passed; not applicable: rebuilt, levels, faults, record
     SIGNOFF PASS galium_acq_final_eco4: 30 passed; not applicable: rebuilt, levels, faults, record
 
-(`runs/20_eco4.rst`). Each new bench case fails on the RTL before the mend,
-with the new bench and model, in both revisions. Clock insertion on
+(`runs/21_window_shift_in_track.rst`). The three window shift cases fail on
+`seed_on_time` on the ECO 4 RTL before the hold, with the new bench and
+model, in both revisions. Each level's layout is its ECO 4 layout without
+the hold, equal byte for byte to that record's (`runs/20_eco4.rst`), with
+one gate replaced on the routed database and four nets routed again. Laid
+out in full, the final left 41 gcell edges over at global routing and the
+base missed setup by 0.200 ns on its views' parasitics. Clock insertion on
 sign-off's parasitics is 2.639 ns and 2.769 ns. No release has been run
 since release 1.3, so no new tag is set and the released revisions are
 those of release 1.3.
@@ -173,7 +183,20 @@ Open items:
   0.041 ns. The mutants that survive in both levels are those of the
   earlier levels (a lane's `read_issue` reset, the NCO's `derot_valid` reset
   and two bits of a lane's gate enable), argued as before, not proved
-  (`runs/20_eco4.rst`).
+  (`runs/20_eco4.rst`). The window shift ECO finds its gate by name in each
+  level's start netlist, so a later change to either netlist needs a new
+  layout. The handoff case writes over a search shift of 100, not the filed
+  439 (`runs/21_window_shift_in_track.rst`).
+- The levels without ECO 4, the released ones among them, read the window
+  shift in track at each command. By reasoning, a write that lowers it can
+  put the next update's seed behind the sample count when the record comes
+  late in its interval. No case was run for it.
+- CI runs the early sign-off on the base and the final revision only, on
+  their placed DEFs, and not on the later levels.
+- The flow's own timing has no setup repair on sign-off's parasitics. On the
+  base with ECOs 1 to 4 laid out in full with the window shift hold it read
+  setup 0.406 ns better than the views' parasitics, which missed by
+  0.200 ns.
 - Base with ECOs 1 to 3 (not built at this commit): the bench case shows the start accepted during a
   held replay on the base with ECOs 1 and 2, but none of the further effects
   that the plan expected, because a coast entry truncates the replay; the
@@ -242,7 +265,8 @@ The base RTL is frozen at commit `0c29311` and its outline with it: die
 2,289.12 x 1,534.68 um, core 2,268.96 x 1,512.00 um. The later revisions'
 changes are the patches in `eco/`, which make applies to a copy of the
 sources under `build/<level>/src`; their layouts are scripts on the base's
-floorplan database.
+floorplan database. The two levels with ECO 4 are laid out from a second copy
+without their shift patches (`build/<level>/src_start`).
 
 ## Using the repository
 
@@ -264,7 +288,7 @@ The exception is the analysis that sets mutants aside, which stops at a CPU
 time limit. Beside the other lanes the mutant on the reset of `peak.valid`
 can run out of time and survive instead of being set aside, which leaves 16
 of the 20 control mutants caught against 17 (the bar is 14).
-`.ci/run` passed in 749 s from a clean clone of `a742f63` with an empty
+`.ci/run` passed in 524 s from a clean clone of `6b98799` with an empty
 HOME, under `nice -n 5` beside a whole sign-off at `-j 4`, with 17 of 20
 control mutants caught. Before the lanes it took 1,383 s at `2f84301` with
 the machine otherwise idle.
@@ -296,7 +320,7 @@ at commit `e033a36`.
 | `make synth` | synthesis at the slow corner |
 | `make place` | floorplan, macros, pins, grid, scan swap, placement, scan stitch |
 | `make route` | clock tree, repair, global and detailed routing |
-| `make gds` | final database and GDS, with the later levels' clock slew repair and, for the base with ECOs 1 and 2 and the base with ECOs 1 to 4, the BIST clock and hold ECO stages on the routed database |
+| `make gds` | final database and GDS, with the later levels' clock slew repair and, for the base with ECOs 1 and 2 and the base with ECOs 1 to 4, the BIST clock and hold ECO stages on the routed database, and for both levels with ECO 4 the window shift ECO on the routed database |
 | `make views` | GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC per mode |
 | `make check-floorplan` | placed design against the floorplan and scan targets |
 | `make check-clocks` | insertion delay, macro lead and port register skew, on sign-off's parasitics |
@@ -307,6 +331,7 @@ at commit `e033a36`.
 | `make utilization` | utilization at synthesis and after routing |
 | `make worst-paths` | five worst setup and hold paths of the routed layout, on the flow's own extraction, which has no corner scale on the capacitance and so reads setup better than sign-off (about 0.3 ns on the base with ECOs 1 and 2) |
 | `make REVISION=base_eco2 spare-picture` | the spare clusters over the placed base with ECOs 1 and 2 |
+| `make REVISION=base_eco4 eco-picture`, `make REVISION=final_eco4 eco-picture` | the gate and the nets of the window shift ECO |
 | `make REVISION=base_eco3 metal-eco`, at `e033a36` | the metal-only ECO 3 and its timing at every corner, before and after routing its nets, on parasitics scaled as sign-off scales them |
 | `make REVISION=base_eco3 eco-picture`, at `e033a36` | the spare cells used and the nets routed again by ECO 3 |
 | `make bench-assertions` | every bench run in the make targets' simulator, with `seed_on_time` alone off through the late windows |
